@@ -1,0 +1,116 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements by working concrete cases through it. Findings R1
+to R11 come from the review of the first architecture and S1 to S4 from the review of the revised one. The
+specification carries every fix. Bench runs are named by their plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 31 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Pair A (R = H = 1,024), pair B, table T2, pair C. T2 was written during A's first strip, so A's
+       later strips and B used T2, and its writes met lookups on the table's one port
+     - high
+     - A table packet is held at its header until every earlier pair has finished its lookups, and a pair's
+       lookups wait for every earlier table packet
+     - ``+test=table_reload``
+   * - R2
+     - The platform's SRAM models merge writes and drive unknown data. R = 64 read row 16 merged with row
+       48, and a first pair with R = 35 looked up records 40 to 47, never written, which made the whole
+       table unknown
+     - high
+     - Own overwriting model of each macro. No lookup for rows past R
+     - ``+test=edges`` (R = 64, three pairs reusing both buffers, first pair R = 35 in a four-state run
+       from power-up)
+   * - R3
+     - The strip-start flag travelled with column 1, so M(1,1) of pair B used pair A's last-row tGC (40
+       against 24) and came out 16 too high
+     - medium
+     - A column-0 flag travels with column 0, and each PE switches costs and takes column 0 as it arrives
+     - ``+test=edges`` (back-to-back pairs whose first and last rows differ in cost), ``+test=random``
+   * - R4
+     - Boundary banks held columns 0 to 1,023. With H = 1,024 and R = 17, column 1,024 fell outside the
+       bank
+     - medium
+     - Column j is stored in slot j-1, and the sequencer supplies column 0
+     - ``+test=edges`` (H = 1,024 with R = 17 and R = 40), ``+test=long``
+   * - R5
+     - ``rst_n`` pulsed at beat 50 of a 161-beat pair, and beat 51 was read as a header, writing the cost
+       table or giving a garbage tag
+     - high
+     - An in-packet flag kept through a core reset drops beats through the next TLAST. Unknown types are
+       malformed, and a malformed table clears table-valid
+     - ``+test=core_reset``, ``+test=malformed``
+   * - R6
+     - With the divider in the core domain, ``axil_clk`` stayed stopped through power-on, so the AXI4-Lite
+       synchronizer never saw its reset and the registers came up unknown
+     - high
+     - The divider's registers take no reset and lock to the phase input within four cycles, so
+       ``axil_clk`` runs through every reset
+     - ``+test=registers`` (four-state, from power-up with both resets), ``+test=core_reset`` (register
+       access during the core reset)
+   * - R7
+     - ``rvalid`` stayed high for about 5 ns after ``s_axil_aresetn`` fell, and ``s_axis_tready`` for two
+       edges after ``rst_n`` fell
+     - medium
+     - Superseded by S3. The outputs are registers cleared by the synchronized reset, and the interface
+       specifies that they fall on the second or third edge after the pin falls, with no handshake after
+       that until the reset ends. A transaction cut by the reset gets no response
+     - ``+test=core_reset``, ``+test=axil_reset`` (no valid or ready high from that edge until the reset
+       ends)
+   * - R8
+     - The I update and both M stages also held an add and an LSE across a neighbour hop, about 65 ps more
+       than the D loop, which alone read 1,150 ps against 1,130 ps
+     - high
+     - PE k handles column j in cycle j + 2k, every hop is register to register, and only the D loop holds
+       an add and an LSE. The RTL shortens the D loop
+     - ``runs/`` records (per-PE delete loop and hop slack at both corners, SLVT share)
+   * - R9
+     - The array's band held 5,300 um2 of PE cells at 62% density after synthesis and up to 80% after
+       repair. Stacked read buffers with halos needed 88 um against 86
+     - medium
+     - The turn of the U drops into the west end of the south band, and the read buffers abut, so the
+       array's region starts near 54%
+     - CI floorplan check (array region density), ``runs/`` records
+   * - R10
+     - Channels of 14 um with 2 um halos left 10 um rows without taps, so their registers and hold buffers
+       failed the tap rule
+     - medium
+     - Channels are at least 20 um between macro faces
+     - ``signoff --early`` (tap rule), CI floorplan check
+   * - R11
+     - At N = 16 the placed count came to 59,000 to 62,000 cells, 18 to 24% over 50,000
+     - medium
+     - N is set even from the first synthesis to come nearest 50,000 placed cells, and the floorplan is
+       drawn for that N
+     - ``runs/`` records (synthesized cells for each N tried, placed cells)
+   * - S1
+     - A core reset inside a table packet left a table of old and new entries marked valid
+     - high
+     - Table-valid is cleared before the first entry write and set only after a whole correct packet, and
+       a core reset keeps it
+     - ``+test=core_reset``
+   * - S2
+     - With the score port blocked, the array kept finishing pairs and a score could be overwritten
+     - high
+     - A pair starts only with a score entry reserved for it
+     - ``+test=output_block``
+   * - S3
+     - The raw-pin gate on valid and ready outputs let the loader count a beat that the fabric never
+       transferred, and changed outputs asynchronously
+     - high
+     - The gate is removed. Outputs are registers cleared by the synchronized reset, and the in-packet flag
+       counts every transferred beat
+     - ``+test=core_reset``, ``+test=axil_reset``
+   * - S4
+     - Loading the first strip's costs before its start broke the cycle bound for short reads
+     - medium
+     - Addressed cost bus, with column 0 a fixed delay after row 0's costs
+     - ``+test=workload`` (bound checked on single-strip pairs from idle)
