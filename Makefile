@@ -1,0 +1,95 @@
+include tools/tools.mk
+-include flow/layout.mk
+
+TOP := phmm_engine
+DESIGN := designs/$(TOP).json
+CONFIG := signoff/$(TOP).toml
+FUNC_SDC := constraints/$(TOP).func.sdc
+SIGNOFF ?= signoff
+SIGNOFF_RUN = $(SIGNOFF) run $(CONFIG) -j $(THREADS)
+
+# sources from the design description; the macro models serve simulation only
+design = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN)")); print($(1))' 2>/dev/null)
+RTL_FILES = $(call design," ".join(d["files"]))
+SYNTH_RTL = $(filter-out %/models/%,$(RTL_FILES))
+SIM_RTL = $(RTL_FILES) $(filter-out $(RTL_FILES),$(wildcard rtl/models/*.sv))
+
+# synthesis
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SIZES := 12 14 16
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(DESIGN) $(SYNTH_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+	@test -n "$(SYNTH_RTL)" || { echo "synth: no RTL listed in $(DESIGN)"; exit 1; }
+	mkdir -p $(SYNTH_DIR)
+	@echo "synthesis of $(TOP) into $(SYNTH_DIR)"
+	@$(call synth_run,$(SYNTH_RTL),$(FUNC_SDC),$(SYNTH_DIR),)
+	cat $(SYNTH_DIR)/summary.rpt
+
+sizing: $(foreach size,$(SIZES),$(SYNTH_DIR)/sizing/$(size)/summary.rpt)
+	@for size in $(SIZES); do grep -H -E "^(cells|registers|LVT|SLVT|worst)" $(SYNTH_DIR)/sizing/$$size/summary.rpt; done
+
+$(SYNTH_DIR)/sizing/%/summary.rpt: $(DESIGN) $(SYNTH_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+	mkdir -p $(@D)
+	@echo "synthesis with PE_COUNT = $* into $(@D)"
+	@$(call synth_run,$(SYNTH_RTL),$(FUNC_SDC),$(@D),$*)
+
+# equivalence, of the synthesis netlist unless NETLIST names another
+NETLIST ?= $(SYNTH_NETLIST)
+EQ_DIR := build/eq
+EQ_NAME ?= $(basename $(notdir $(NETLIST)))
+
+eq: $(NETLIST)
+	@echo "equivalence of $(NETLIST) with the RTL in $(EQ_DIR)/$(EQ_NAME)"
+	@$(call eq_prove,$(EQ_DIR)/$(EQ_NAME),$(NETLIST),$(SYNTH_RTL),$(SYNTH_DIR)/stages)
+
+# testbench, every run of the design description
+BENCH_DIR ?= build/bench
+BENCH_TOP = $(call design,d["bench"]["top"])
+BENCH_FILES = $(call design," ".join(d["bench"]["files"]))
+PERIOD_NS = $(call design,d["clocks"][0]["period_ns"])
+TIMESCALE = $(call design,d["bench"].get("timescale") or "")
+
+bench: $(DESIGN)
+	@test -n "$(BENCH_TOP)" || { echo "bench: no bench in $(DESIGN)"; exit 1; }
+	mkdir -p $(BENCH_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN)"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@passed=0; failed=0; \
+	while read -r arguments; do \
+	  name=$$(echo "$$arguments" | tr -d '+' | tr ' ' ','); \
+	  $(call sim_run,$(BENCH_TOP),$(SIM_RTL) $(BENCH_FILES) $$arguments +period_ns=$(PERIOD_NS),$(BENCH_DIR),$(TIMESCALE)) \
+	    < /dev/null > $(BENCH_DIR)/$$name.log 2>&1; \
+	  if [ $$? -eq 0 ] && grep -q "BENCH PASS" $(BENCH_DIR)/$$name.log && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$name.log; \
+	  then echo "pass $$name"; passed=$$((passed + 1)); \
+	  else echo "FAIL $$name ($(BENCH_DIR)/$$name.log)"; failed=$$((failed + 1)); fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	echo "bench: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -gt 0
+
+mutants:
+	$(SIGNOFF_RUN) --only mutants --out build/ci/mutants
+
+# constraints against the locked limits, on the synthesis netlist unless EARLY names a placed DEF
+EARLY ?= $(SYNTH_NETLIST)
+EARLY_OUT ?= $(SYNTH_DIR)/early
+
+early: $(EARLY)
+	$(SIGNOFF_RUN) --early $(EARLY) --out $(EARLY_OUT)
+
+# continuous integration
+ci:
+	$(SIGNOFF_RUN) --only lock,design,bench --out build/ci/function
+	$(MAKE) mutants
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) early EARLY=$(PLACED_DEF) EARLY_OUT=build/ci/early
+	$(MAKE) eq NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
+	$(MAKE) floorplan-check
+
+clean: clean-layout
+	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BENCH_DIR) build/ci
+
+.PHONY: synth sizing eq bench mutants early ci clean
+.DELETE_ON_ERROR:

@@ -1,0 +1,32 @@
+set shift_period 10000
+
+# scan shift clock
+create_clock -name clk -period $shift_period [get_ports clk]
+set_clock_uncertainty -setup 38 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the fakeram views are typical only, so the macros take 10% each way
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+
+# outside drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# shift mode, so every flop takes its scan input and every clock gate is open
+# OpenSTA passes no rising edge through a clock gate whose SE is held at 1, and leaves the registers behind
+# it untimed. A flow that repairs shift hold sets SCAN_EN_FREE in its environment to time both arms instead.
+if {![info exists ::env(SCAN_EN_FREE)]} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# every port against the shift clock
+set_input_delay {*}$core -max 2500 [all_inputs -no_clocks]
+set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$core -max 2500 [all_outputs]
+set_output_delay {*}$core -min 0 [all_outputs]
