@@ -1,0 +1,453 @@
+#!/usr/bin/env python3
+
+import argparse
+import fnmatch
+import glob
+import os
+import re
+import sys
+
+
+def read_settings(path):
+    settings = {}
+    pattern = re.compile(r"^set\s+(\w+)\s+(.+?)\s*$")
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    index = 0
+    while index < len(lines):
+        match = pattern.match(lines[index])
+        index += 1
+        if not match:
+            continue
+        name, value = match.groups()
+        if value.startswith("{") and value.count("{") > value.count("}"):
+            while value.count("{") > value.count("}") and index < len(lines):
+                value += "\n" + lines[index]
+                index += 1
+        settings[name] = value.strip("{}").split()
+    return settings
+
+
+def setting(settings, name, kind=str):
+    if name not in settings:
+        raise SystemExit(f"setting {name} is missing from the settings file")
+    value = settings[name]
+    if kind is list:
+        return value
+    return kind(value[0])
+
+
+def read_lefs(folder):
+    masters = {}
+    sites = {}
+    for path in sorted(glob.glob(os.path.join(folder, "*.lef"))):
+        with open(path) as handle:
+            text = handle.read()
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+([^;]+);", body)
+            masters[name] = (float(size.group(1)), float(size.group(2)), kind.group(1).split() if kind else [])
+        for name, body in re.findall(r"^SITE\s+(\S+)(.*?)^END\s+\1\s*$", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            sites[name] = (float(size.group(1)), float(size.group(2)))
+    return masters, sites
+
+
+def statements(text):
+    return [part.strip() for part in text.split(";") if part.strip()]
+
+
+def section(text, name):
+    match = re.search(rf"^{name}\b[^;]*;(.*?)^END {name}\b", text, re.M | re.S)
+    return match.group(1) if match else ""
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    design = {}
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    design["units"] = units
+    die = [float(value) / units for value in re.findall(r"-?\d+", re.search(r"DIEAREA([^;]*);", text).group(1))]
+    design["die"] = (min(die[0::2]), min(die[1::2]), max(die[0::2]), max(die[1::2]))
+
+    design["rows"] = []
+    for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+        site, x, y, count_x, count_y, step_x, step_y = match.groups()
+        design["rows"].append((site, float(x) / units, float(y) / units, int(count_x), int(count_y),
+                               float(step_x) / units, float(step_y) / units))
+
+    components = {}
+    for item in statements(section(text, "COMPONENTS")):
+        fields = item.lstrip("- ").split()
+        name, master = fields[0], fields[1]
+        component = {"master": master, "placed": None, "orient": None, "halo": None, "status": None}
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", item)
+        if place:
+            component["status"] = place.group(1)
+            component["placed"] = (float(place.group(2)) / units, float(place.group(3)) / units)
+            component["orient"] = place.group(4)
+        halo = re.search(r"\+\s+HALO\s+(?:SOFT\s+)?(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)", item)
+        if halo:
+            component["halo"] = tuple(float(value) / units for value in halo.groups())
+        components[name] = component
+    design["components"] = components
+
+    pins = {}
+    for item in statements(section(text, "PINS")):
+        fields = item.lstrip("- ").split()
+        name = fields[0]
+        use = re.search(r"\+\s+USE\s+(\S+)", item)
+        pin = pins.setdefault(name, {"layers": set(), "boxes": [], "use": use.group(1) if use else "SIGNAL"})
+        for port in re.split(r"\+\s+PORT\b", item)[1:] or [item]:
+            shapes = re.findall(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", port)
+            place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", port)
+            for layer, x1, y1, x2, y2 in shapes:
+                pin["layers"].add(layer)
+                if place:
+                    x, y = float(place.group(1)), float(place.group(2))
+                    pin["boxes"].append(((x + float(x1)) / units, (y + float(y1)) / units,
+                                         (x + float(x2)) / units, (y + float(y2)) / units))
+    design["pins"] = pins
+
+    design["blockages"] = []
+    for item in statements(section(text, "BLOCKAGES")):
+        if "PLACEMENT" in item:
+            numbers = [float(value) / units for value in re.findall(r"-?\d+", item.split("RECT", 1)[1])]
+            design["blockages"].append({"soft": "SOFT" in item, "box": tuple(numbers[:4])})
+
+    regions = {}
+    for item in statements(section(text, "REGIONS")):
+        name = item.lstrip("- ").split()[0]
+        boxes = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+        regions[name] = [tuple(float(value) / units for value in box) for box in boxes]
+    design["regions"] = regions
+
+    groups = {}
+    for item in statements(section(text, "GROUPS")):
+        fields = item.lstrip("- ").split()
+        region = re.search(r"\+\s+REGION\s+(\S+)", item)
+        members = []
+        for field in fields[1:]:
+            if field == "+":
+                break
+            members.append(field)
+        groups[fields[0]] = {"region": region.group(1) if region else None, "members": members}
+    design["groups"] = groups
+
+    nets = {}
+    routed_layers = {}
+    for item in statements(section(text, "NETS")):
+        name = item.lstrip("- ").split()[0]
+        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item.split("+", 1)[0])
+        routed_layers[name] = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", item))
+    design["nets"] = nets
+    design["routed_layers"] = routed_layers
+
+    special_layers = {}
+    for item in statements(section(text, "SPECIALNETS")):
+        name = item.lstrip("- ").split()[0]
+        special_layers[name] = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", item))
+    design["special_layers"] = special_layers
+    return design
+
+
+class Checker:
+    def __init__(self):
+        self.failures = []
+
+    def result(self, key, passed, message):
+        print(f"{'pass' if passed else 'FAIL'} {key}: {message}")
+        if not passed:
+            self.failures.append(key)
+
+
+def outline(component, masters):
+    width, height, _ = masters[component["master"]]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = component["placed"]
+    return (x, y, x + width, y + height)
+
+
+def overlap(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def area_of(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
+def on_step(value, step):
+    count = value / step
+    return abs(count - round(count)) < 1e-6
+
+
+def layer_number(name):
+    match = re.fullmatch(r"M(\d+)", name)
+    return int(match.group(1)) if match else None
+
+
+def check_utilization(checker, design, masters, settings, label):
+    target = setting(settings, "target_utilization", float)
+    tolerance = setting(settings, "utilization_tolerance", float)
+    die = design["die"]
+    cells = 0.0
+    macros = 0.0
+    for component in design["components"].values():
+        width, height, kind = masters[component["master"]]
+        if kind[:1] == ["BLOCK"]:
+            macros += width * height
+        elif "WELLTAP" not in kind and "ENDCAP" not in kind:
+            cells += width * height
+    utilization = (cells + macros) / area_of(die)
+    checker.result("utilization", abs(utilization - target) <= tolerance,
+                   f"{100 * utilization:.1f}% of the die at the {label} (target {100 * target:.0f}%, "
+                   f"cells {cells:.0f} um2, macros {macros:.0f} um2)")
+
+
+def check_array(checker, design, masters, settings, label):
+    target = setting(settings, "target_utilization", float)
+    margin = setting(settings, "array_density_margin", float)
+    region_area = sum(area_of(box) for boxes in design["regions"].values() for box in boxes)
+    member_area = 0.0
+    for group in design["groups"].values():
+        for member in group["members"]:
+            component = design["components"].get(member)
+            if component:
+                width, height, _ = masters[component["master"]]
+                member_area += width * height
+    if region_area == 0 or not design["groups"]:
+        checker.result("array_density", False, "the DEF has no regions or groups for the array")
+        return
+    density = member_area / region_area
+    checker.result("array_density", density <= target + margin,
+                   f"{100 * density:.1f}% in the array's {len(design['regions'])} regions at the {label} "
+                   f"({member_area:.0f} of {region_area:.0f} um2, limit {100 * (target + margin):.0f}%)")
+
+
+def check_macros(checker, design, masters, sites, settings):
+    die = design["die"]
+    x_step = setting(settings, "macro_x_step", float)
+    y_step = setting(settings, "macro_y_step", float)
+    halo = setting(settings, "macro_halo", float)
+    macros = {name: component for name, component in design["components"].items()
+              if masters[component["master"]][2][:1] == ["BLOCK"]}
+    checker.result("macro_count", len(macros) == 8, f"{len(macros)} macros")
+    problems = []
+    for name, component in macros.items():
+        if component["placed"] is None or component["status"] not in ("FIXED", "FIRM", "COVER"):
+            problems.append(f"{name} is not fixed")
+            continue
+        if component["orient"] not in ("N", "FN"):
+            problems.append(f"{name} has orientation {component['orient']}, not R0 or MY")
+        box = outline(component, masters)
+        if box[0] < die[0] or box[1] < die[1] or box[2] > die[2] or box[3] > die[3]:
+            problems.append(f"{name} lies outside the die")
+        if not (on_step(box[0] - die[0], x_step) and on_step(box[1] - die[1], y_step)):
+            problems.append(f"{name} at ({box[0]:.3f}, {box[1]:.3f}) is off the macro grid")
+    names = sorted(macros)
+    for first in range(len(names)):
+        for second in range(first + 1, len(names)):
+            a = macros[names[first]]
+            b = macros[names[second]]
+            if a["placed"] and b["placed"] and overlap(outline(a, masters), outline(b, masters)):
+                problems.append(f"{names[first]} overlaps {names[second]}")
+    checker.result("macro_legal", not problems, "; ".join(problems) or "inside the die, on grid, R0 or MY, no overlap")
+
+    problems = []
+    zones = []
+    for name, component in macros.items():
+        if component["placed"] is None:
+            continue
+        if component["halo"] is None or min(component["halo"]) < halo - 1e-6:
+            problems.append(f"{name} has halo {component['halo']}, under {halo} um")
+        box = outline(component, masters)
+        zones.append((name, (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)))
+    for name, component in design["components"].items():
+        if name in macros or component["placed"] is None:
+            continue
+        box = outline(component, masters)
+        for macro, zone in zones:
+            if overlap(box, zone):
+                problems.append(f"{name} lies in the halo of {macro}")
+                break
+        if len(problems) > 10:
+            break
+    for site, x, y, count_x, count_y, step_x, step_y in design["rows"]:
+        height = sites[site][1]
+        box = (x, y, x + count_x * step_x, y + max(count_y, 1) * height)
+        for macro, zone in zones:
+            if overlap(box, zone):
+                problems.append(f"a row at ({x:.3f}, {y:.3f}) enters the halo of {macro}")
+                break
+    checker.result("macro_halo", not problems, "; ".join(problems[:10]) or f"every macro keeps {halo} um clear")
+    return macros
+
+
+def check_channels(checker, design, masters, settings, macros):
+    width = setting(settings, "channel_width", float)
+    mirrored = [outline(c, masters) for c in macros.values() if c["placed"] and c["orient"] == "FN"]
+    upright = [outline(c, masters) for c in macros.values() if c["placed"] and c["orient"] == "N"]
+    channels = []
+    for west in mirrored:
+        facing = [east for east in upright if east[0] >= west[2] and east[1] < west[3] and west[1] < east[3]]
+        if not facing:
+            continue
+        east = min(facing, key=lambda box: box[0])
+        span = (west[2], east[0])
+        channels = [channel for channel in channels if channel[:2] != span] + \
+            [(west[2], east[0], max(west[3], east[3]))]
+    channels.sort()
+    problems = [] if len(channels) == 3 else [f"{len(channels)} channels between facing macro columns, not 3"]
+    for left, right, high in channels:
+        if right - left < width - 1e-6:
+            problems.append(f"channel at x {left:.2f} is {right - left:.2f} um wide, under {width}")
+        if not any(block["soft"] and block["box"][0] <= left + 1e-6 and block["box"][2] >= right - 1e-6
+                   and block["box"][3] >= high - 1e-6 for block in design["blockages"]):
+            problems.append(f"channel at x {left:.2f} has no soft blockage over its mouth")
+    checker.result("channels", not problems,
+                   "; ".join(problems) or f"{len(channels)} channels of at least {width} um with soft blockages over their mouths")
+
+
+def check_pins(checker, design, settings):
+    die = design["die"]
+    span = setting(settings, "corner_pin_span", float)
+    sides = {
+        "west": (setting(settings, "west_ports", list), lambda box: abs(box[0] - die[0]) < 1e-3),
+        "south": (setting(settings, "south_ports", list), lambda box: abs(box[1] - die[1]) < 1e-3),
+        "northeast": (setting(settings, "corner_ports", list),
+                      lambda box: (abs(box[3] - die[3]) < 1e-3 and box[0] >= die[2] - span)
+                      or (abs(box[2] - die[2]) < 1e-3 and box[1] >= die[3] - span)),
+    }
+    for side, (patterns, inside) in sides.items():
+        names = [name for name, pin in design["pins"].items()
+                 if pin["use"] == "SIGNAL" and any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+        wrong = [name for name in names
+                 if not design["pins"][name]["boxes"] or not all(inside(box) for box in design["pins"][name]["boxes"])]
+        checker.result(f"pins_{side}", names and not wrong,
+                       f"{len(names)} pins, {len(wrong)} elsewhere" + (f", such as {wrong[:3]}" if wrong else ""))
+
+
+def check_layers(checker, design, settings):
+    low, high = setting(settings, "signal_layers").split("-")
+    problems = []
+    if layer_number(low) is None or layer_number(high) is None or layer_number(low) < 1 or layer_number(high) > 7:
+        problems.append(f"signal layers {low}-{high} leave M1 to M7")
+    for name, pin in design["pins"].items():
+        if pin["use"] == "SIGNAL":
+            for layer in pin["layers"]:
+                if layer_number(layer) is None or layer_number(layer) > 7:
+                    problems.append(f"pin {name} on {layer}")
+        elif pin["layers"] != {"M9"}:
+            problems.append(f"supply pin {name} on {sorted(pin['layers'])}, not M9 alone")
+    for name, layers in design["routed_layers"].items():
+        above = [layer for layer in layers if layer_number(layer) and layer_number(layer) > 7]
+        if above:
+            problems.append(f"net {name} routed on {above}")
+    for net in ("VDD", "VSS"):
+        if not {"M8", "M9"} <= design["special_layers"].get(net, set()):
+            problems.append(f"{net} has no M8 and M9 mesh")
+    checker.result("layers", not problems, "; ".join(problems[:10]) or f"signal on {low}-{high}, supply pins on M9, mesh on M8 and M9")
+
+
+def check_scan(checker, design, settings):
+    count = setting(settings, "scan_chain_count", int)
+    scan_in = setting(settings, "scan_in_port")
+    scan_out = setting(settings, "scan_out_port")
+    synchronizer = setting(settings, "synchronizer_pattern")
+    components = design["components"]
+    pin_nets = {}
+    for net, connections in design["nets"].items():
+        for owner, pin in connections:
+            pin_nets[(owner, pin)] = net
+    flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    plain = [name for name, component in components.items() if re.match(r"DFF", component["master"])]
+    checker.result("scan_flops", not plain, f"{len(flops)} scan flops, {len(plain)} plain flops")
+
+    # loads of a net, through the buffers and inverters that repair adds
+    def follow(net, seen):
+        loads = []
+        for owner, pin in design["nets"].get(net, []):
+            if owner == "PIN":
+                if pin.startswith(scan_out + "["):
+                    loads.append(("PIN", pin))
+            elif owner in flops and pin == "SI":
+                loads.append((owner, pin))
+            elif owner in components and re.match(r"(BUF|INV|HB)", components[owner]["master"]) and pin == "A":
+                output = pin_nets.get((owner, "Y"))
+                if output and output not in seen:
+                    seen.add(output)
+                    loads.extend(follow(output, seen))
+        return loads
+
+    lengths = []
+    problems = []
+    chained = set()
+    for chain in range(count):
+        port = f"{scan_in}[{chain}]"
+        net = pin_nets.get(("PIN", port))
+        length = 0
+        last = None
+        while True:
+            loads = [load for load in follow(net, {net}) if load[0] != "PIN" or load[1] != port] if net else []
+            flop_loads = [owner for owner, pin in loads if owner != "PIN"]
+            port_loads = [pin for owner, pin in loads if owner == "PIN"]
+            if len(flop_loads) == 1 and not port_loads:
+                last = flop_loads[0]
+                if last in chained:
+                    problems.append(f"chain {chain} meets {last} twice")
+                    break
+                chained.add(last)
+                length += 1
+                net = pin_nets.get((last, "QN"))
+                continue
+            if port_loads == [f"{scan_out}[{chain}]"] and not flop_loads:
+                break
+            problems.append(f"chain {chain} breaks after {length} flops at {last or port}")
+            break
+        lengths.append(length)
+        if last and fnmatch.fnmatchcase(last, synchronizer):
+            problems.append(f"chain {chain} ends on {last}")
+    missing = len(flops - chained)
+    if missing:
+        problems.append(f"{missing} scan flops are on no chain")
+    balanced = lengths and max(lengths) - min(lengths) <= 1
+    checker.result("scan_chains", not problems and balanced and len(lengths) == count,
+                   "; ".join(problems) or f"{count} chains of {min(lengths)} to {max(lengths)} flops from {scan_in} to {scan_out}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a placed DEF to the floorplan and scan targets.")
+    parser.add_argument("placed", help="placed DEF")
+    parser.add_argument("--floorplan", help="DEF of the floorplan, for its utilization; the placed DEF otherwise")
+    parser.add_argument("--settings", required=True, help="the block's setup.tcl")
+    parser.add_argument("--lef-dir", required=True, help="folder of the kit's LEF files")
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.settings)
+    masters, sites = read_lefs(arguments.lef_dir)
+    placed = read_def(arguments.placed)
+    unknown = sorted({c["master"] for c in placed["components"].values()} - set(masters))
+    if unknown:
+        raise SystemExit(f"masters without a LEF: {unknown[:5]}")
+    floorplan = read_def(arguments.floorplan) if arguments.floorplan else placed
+    label = "floorplan" if arguments.floorplan else "given stage"
+
+    checker = Checker()
+    check_utilization(checker, floorplan, masters, settings, label)
+    check_array(checker, floorplan, masters, settings, label)
+    macros = check_macros(checker, placed, masters, sites, settings)
+    check_channels(checker, placed, masters, settings, macros)
+    check_pins(checker, placed, settings)
+    check_layers(checker, placed, settings)
+    check_scan(checker, placed, settings)
+    if checker.failures:
+        print(f"floorplan check FAILED: {' '.join(checker.failures)}")
+        return 1
+    print("floorplan check passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

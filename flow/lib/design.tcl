@@ -1,0 +1,74 @@
+proc read_libraries {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  foreach master $::macro_masters {
+    read_lef $::platform_dir/lef/$master.lef
+  }
+  foreach liberty $::liberty_files {
+    read_liberty $liberty
+  }
+}
+
+proc stage_file {stage extension} {
+  return [file join $::build_dir $stage.$extension]
+}
+
+proc load_stage {stage} {
+  read_libraries
+  read_db [stage_file $stage odb]
+  read_constraints
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
+
+proc save_stage {stage} {
+  write_db [stage_file $stage odb]
+  write_def [stage_file $stage def]
+  write_verilog [stage_file $stage v]
+}
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc microns {value} {
+  return [expr {double($value) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value step {mode nearest}} {
+  set count [expr {double($value) / $step}]
+  switch $mode {
+    down {set count [expr {floor($count + 1e-9)}]}
+    up {set count [expr {ceil($count - 1e-9)}]}
+    default {set count [expr {round($count)}]}
+  }
+  return [expr {round($count * $step * 1000) / 1000.0}]
+}
+
+proc is_macro {inst} {
+  return [expr {[[$inst getMaster] getType] eq "BLOCK"}]
+}
+
+proc master_area {master} {
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+proc pe_index {inst} {
+  if {[regexp $::pe_name_pattern [$inst getName] -> index]} {
+    return $index
+  }
+  return -1
+}
+
+proc write_report {name text} {
+  set channel [open [file join $::report_dir $name] w]
+  puts $channel $text
+  close $channel
+  puts $text
+}

@@ -1,0 +1,106 @@
+set design phmm_engine
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+set project_dir [file dirname $flow_dir]
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# inputs and results
+set platform_dir [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set netlist_file [setting SYNTH_NETLIST $project_dir/build/synth/phmm_engine.v]
+set sdc_file [setting FUNC_SDC $project_dir/constraints/phmm_engine.func.sdc]
+set build_dir [setting LAYOUT_DIR $project_dir/build/layout]
+set report_dir $build_dir/reports
+file mkdir $build_dir $report_dir
+
+set_thread_count [setting LAYOUT_THREADS 8]
+
+# libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [glob $platform_dir/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef]
+set macro_masters {fakeram_256x64 fakeram_256x128 fakeram7_128x64}
+set liberty_files {}
+foreach vt {LVT SLVT RVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    lappend liberty_files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
+  }
+}
+foreach master $macro_masters {
+  lappend liberty_files $platform_dir/lib/NLDM/$master.lib
+}
+
+# repair stays in LVT, because SLVT is budgeted to the delete loop alone
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* *_ASAP7_75t_R *_ASAP7_75t_SL}
+
+# floorplan
+set site asap7sc7p5t
+set target_utilization 0.54
+set utilization_tolerance 0.01
+set array_density_margin 0.06
+set aspect_ratio 1.6
+set core_margin_y 0.27
+
+# outline and macro corners on whole sites and M5 tracks (0.432 um) and on
+# whole rows and M4 tracks (2.16 um); the macros' M4 pins then sit on tracks
+# at any multiple of the M4 pitch
+set outline_x_step 0.432
+set outline_y_step 2.16
+set macro_x_step 0.432
+set macro_y_step 0.048
+set macro_halo 2.0
+set channel_width 20.0
+set interface_width 10.0
+set turn_min_width 6.0
+set mouth_depth 6.0
+set south_band_margin 2.0
+
+# macros by role: master, name pattern and count, in name order
+set macro_roles {
+  read_buffer {fakeram_256x64  *read_buffer* 2}
+  cost_table  {fakeram_256x64  *cost*        1}
+  haplotype   {fakeram7_128x64 *hap*         1}
+  boundary    {fakeram_256x128 *bound*       4}
+}
+
+# processing elements, by their registers' names
+set pe_name_pattern {u_pe_array\.gen_pe\\?\[([0-9]+)\\?\]\.}
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set west_ports {s_axis_* m_score_* s_axil_*}
+set south_ports {scan_*}
+set corner_ports {clk rst_n axil_clk_phase}
+set corner_pin_span 12.0
+
+# routing; M1 is left to the cells' own pins, and M8 and M9 to the power mesh
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# power
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set power_net VDD
+set ground_net VSS
+
+# placement
+set place_density 0.62
+set repair_setup_margin 0
+
+# scan
+set scan_chain_count 8
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_buffer_cell BUFx2_ASAP7_75t_L
+set synchronizer_pattern {*reset_sync*}
+set scan_enable_max_fanout 64
+
+foreach library {design checks scan} {
+  source $flow_dir/lib/$library.tcl
+}
