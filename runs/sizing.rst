@@ -38,7 +38,7 @@ N     Synthesized cells   Placed cells (taps and macros aside)   Tap cells   Uti
 With about 3,600 hold buffers and the clock tree still to come, N = 16 ends near 50,000 and N = 14 near
 46,000.
 
-**N = 16 is chosen.** The RTL default of ``PE_COUNT`` is still 14 and must follow.
+**N = 16 is chosen**, and it is the default of ``PE_COUNT`` in ``rtl/phmm_engine.sv``. This is the plan's N, although the design review feared that 16 would overshoot. It would at the plan's 3,300 cells a PE, but not at the 2,200 measured here.
 
 Timing at synthesis
 -------------------
