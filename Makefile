@@ -1,5 +1,6 @@
 include tools/tools.mk
 -include flow/layout.mk
+include checks/checks.mk
 
 TOP := phmm_engine
 DESIGN := designs/$(TOP).json
@@ -78,18 +79,42 @@ EARLY_OUT ?= $(SYNTH_DIR)/early
 early: $(EARLY)
 	$(SIGNOFF_RUN) --early $(EARLY) --out $(EARLY_OUT)
 
-# continuous integration
+# continuous integration: every step runs, and the last line counts them
+CI_STEPS := model function mutants synth place early eq floorplan
+
 ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci step $$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci step $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 -m unittest discover -s model
+
+ci-function:
 	$(SIGNOFF_RUN) --only lock,design,bench --out build/ci/function
-	$(MAKE) mutants
-	$(MAKE) synth
-	$(MAKE) place
-	$(MAKE) early EARLY=$(PLACED_DEF) EARLY_OUT=build/ci/early
-	$(MAKE) eq NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
-	$(MAKE) floorplan-check
+
+ci-mutants:
+	$(SIGNOFF_RUN) --only mutants --out build/ci/mutants
+
+ci-synth: synth
+
+ci-place: place place-picture
+
+ci-early: $(PLACED_DEF)
+	$(MAKE) --no-print-directory early EARLY=$(PLACED_DEF) EARLY_OUT=build/ci/early
+
+ci-eq: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory eq NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
+
+ci-floorplan: floorplan-check floorplan-check-test
 
 clean: clean-layout
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BENCH_DIR) build/ci
 
-.PHONY: synth sizing eq bench mutants early ci clean
+.PHONY: synth sizing eq bench mutants early ci clean $(addprefix ci-,$(CI_STEPS))
 .DELETE_ON_ERROR:

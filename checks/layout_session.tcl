@@ -1,0 +1,74 @@
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    puts "ERROR: $name is not set"
+    exit 1
+  }
+  return $default
+}
+
+proc fail {message} {
+  lappend ::failure_lines "FAIL $message"
+  incr ::failures
+}
+
+set failures 0
+set failure_lines {}
+set platform_dir [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set def_file [setting CHECK_DEF]
+set sdc_file [setting CHECK_SDC]
+set corner [setting CHECK_CORNER SS]
+set spef_file [setting CHECK_SPEF none]
+set report_file [setting CHECK_REPORT]
+foreach file [list $def_file $sdc_file {*}[expr {$spef_file eq "none" ? {} : [list $spef_file]}]] {
+  if {![file readable $file]} {
+    puts "ERROR: $file not found"
+    exit 1
+  }
+}
+if {$corner ni {SS FF}} {
+  puts "ERROR: corner $corner is neither SS nor FF"
+  exit 1
+}
+set macro_masters {fakeram_256x64 fakeram_256x128 fakeram7_128x64}
+
+# libraries of one corner
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach lef [glob $platform_dir/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef] {
+  read_lef $lef
+}
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+foreach vt {LVT SLVT RVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    # the kit has two views of some groups, so the older one is taken
+    read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
+  }
+}
+foreach macro $macro_masters {
+  read_liberty $platform_dir/lib/NLDM/$macro.lib
+}
+read_def $def_file
+
+# after the constraints, so that their loads are seen with the parasitics
+proc read_parasitics {} {
+  if {$::spef_file ne "none"} {
+    read_spef $::spef_file
+    return "from $::spef_file"
+  }
+  source $::platform_dir/setRC.tcl
+  estimate_parasitics -placement
+  return "estimated from placement"
+}
+
+# failures go last, ahead of the verdict
+proc write_lines {lines} {
+  set lines [concat [lrange $lines 0 end-1] $::failure_lines [lrange $lines end end]]
+  set channel [open $::report_file w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join $lines \n]
+}
