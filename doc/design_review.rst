@@ -113,4 +113,5 @@ specification carries every fix. Bench runs are named by their plusarg.
      - Loading the first strip's costs before its start broke the cycle bound for short reads
      - medium
      - Addressed cost bus, with column 0 a fixed delay after row 0's costs
-     - ``+test=workload`` (bound checked on single-strip pairs from idle)
+     - ``+test=smoke``, ``+test=edges`` (bound checked on every pair, single-strip pairs from idle
+       included), ``+test=workload``

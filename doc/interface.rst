@@ -13,6 +13,9 @@ Ports
 
 Every stream, score and AXI4-Lite input is captured by a register directly at the port, and every such
 output is driven straight from a register. No gate or other logic sits between a port register and its pin.
+The one exception is ``m_score_ready``, which also drives the load enable of the two-entry score buffer
+through one multiplexer level. A ready that passed a register first would let the buffer present a
+transferred word again.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +40,8 @@ output is driven straight from a register. No gate or other logic sits between a
      - in
      - 1
      - ``clk``
-     - Toggles every ``clk`` cycle and is high in the cycle before a rising edge of ``axil_clk``
+     - Toggles every ``clk`` cycle and is high in the cycle before a rising edge of ``axil_clk``. If it
+       stalls, ``axil_clk`` stops and core events can go uncounted
    * - ``s_axis_tdata``
      - in
      - 128
@@ -291,7 +295,9 @@ drops its beats up to and including the beat with TLAST.
      - No score word
 
 A well-formed pair that is scored while table-valid is clear gives the score 0xFFFF with its tag, sets the
-error bit and adds one to ERROR_COUNT. Table-valid is sampled when the pair's cost lookups start.
+error bit and adds one to ERROR_COUNT. Table-valid is sampled when the sequencer accepts the pair, just
+before its cost lookups start. A later table packet can't change it before then, because its header is
+held until the pair's lookups are done.
 
 Table-valid and ordering
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -364,11 +370,21 @@ has no protection signals.
    * - 0x018
      - RESET_COUNT
      - RO, write clears
-     - Core resets seen, one per assertion of ``rst_n``
+     - Core resets seen, one per assertion of ``rst_n`` that begins outside an AXI4-Lite reset
 
 Every register resets to zero except ID and CONFIG, and table_valid and busy, which reflect the core.
-The counters are 32 bits wide and saturate at all ones. busy is high while a packet is being loaded, a
-pair is queued or in flight, or a score word has not been transferred.
+The counters are 32 bits wide and saturate at all ones.
+
+busy is a register on ``clk``. It is high while the loader holds or drops a packet, a pair is queued or
+has cost lookups left, or a score entry is reserved for a word not yet transferred. It rises at the first
+``clk`` edge after the first beat of a packet is transferred and stays high without a gap up to the edge
+at which the last score word owed is transferred. It is also high while a malformed packet is dropped,
+and after a core reset inside a packet until the beat with TLAST has passed.
+
+ERROR_COUNT adds the errors of the loader (malformed packets) and of the sequencer (pairs scored without
+a valid table), and counts both when they fall in one cycle. RESET_COUNT does not count a core reset that
+begins while the register file is in reset, so it reads zero after power-on, whichever reset pin is
+released last.
 
 .. list-table:: Access rules
    :header-rows: 1
@@ -388,11 +404,19 @@ pair is queued or in flight, or a score word has not been transferred.
    * - Write to an unmapped address
      - SLVERR, ignored
 
+An address is mapped only if it equals one of the seven offsets, so an unaligned address such as 0x009
+is unmapped.
+
 One write and one read can be outstanding. A write needs its address and its data, which can arrive in
 either order or together, and the response follows both. The slave takes no new write address or data
 until the previous write response has been transferred, and no new read address until the previous read
 data has been transferred. Each core event (a score word transferred, an error) is counted exactly once
 although the register file samples on every second ``clk`` edge.
+
+A read samples its register at the second ``axil_clk`` edge after its address handshake (the value held
+just before that edge), and ``s_axil_rvalid`` rises at that edge. A write takes effect at the second
+``axil_clk`` edge after the later of its address and data handshakes, and ``s_axil_bvalid`` rises at
+that edge.
 
 Memories
 --------
@@ -500,7 +524,8 @@ Core reset alone
    * - Beat transferred at the edge at which the reset takes effect
      - Counted by the in-packet flag like any other beat
    * - Packets in the loader and pairs queued or in flight
-     - Abandoned without score words. A score word not transferred before the reset took effect is lost
+     - Abandoned without score words and without errors. A score word not transferred before the reset
+       took effect is lost
    * - Score word transferred at the edge at which the reset takes effect
      - Delivered. Whether PAIR_COUNT counts it is free
    * - Register file, table contents, table-valid, in-packet flag
