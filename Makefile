@@ -79,6 +79,26 @@ EARLY_OUT ?= $(SYNTH_DIR)/early
 early: $(EARLY)
 	$(SIGNOFF_RUN) --early $(EARLY) --out $(EARLY_OUT)
 
+# whole sign-off from a clean build: the layout to GDS, the views, the sign-off command and the own checks
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+SPEF_SS = $(VIEWS_DIR)/phmm_engine.slow.spef
+SPEF_FF = $(VIEWS_DIR)/phmm_engine.fast.spef
+
+signoff: signoff-layout views
+	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-checks: $(FINAL_DEF) $(FINAL_NETLIST)
+	@status=0; \
+	$(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory power-up power-up-netlist POWER_UP_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory vt-share CHECK_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory pe-timing CHECK_CORNER=SS CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(SPEF_SS) || status=1; \
+	$(MAKE) --no-print-directory pe-timing CHECK_CORNER=FF CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(SPEF_FF) || status=1; \
+	$(MAKE) --no-print-directory clock-tree CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(SPEF_SS) || status=1; \
+	$(MAKE) --no-print-directory checks-selftest || status=1; \
+	exit $$status
+
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := model function mutants synth place early eq floorplan
 
@@ -116,5 +136,5 @@ ci-floorplan: floorplan-check floorplan-check-test
 clean: clean-layout
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BENCH_DIR) build/ci
 
-.PHONY: synth sizing eq bench mutants early ci clean $(addprefix ci-,$(CI_STEPS))
+.PHONY: synth sizing eq bench mutants early signoff signoff-checks ci clean $(addprefix ci-,$(CI_STEPS))
 .DELETE_ON_ERROR:

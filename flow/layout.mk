@@ -4,6 +4,7 @@ layout_default_goal := $(.DEFAULT_GOAL)
 LAYOUT_DIR := build/layout
 LAYOUT_NETLIST ?= build/synth/phmm_engine.v
 LAYOUT_SDC ?= constraints/phmm_engine.func.sdc
+LAYOUT_SHIFT_SDC ?= constraints/phmm_engine.shift.sdc
 LAYOUT_THREADS ?= 8
 LAYOUT_SCRIPTS := flow/phmm_engine
 LAYOUT_COMMON := $(LAYOUT_SCRIPTS)/setup.tcl flow/lib/design.tcl flow/lib/checks.tcl flow/lib/scan.tcl $(LAYOUT_SDC)
@@ -12,14 +13,26 @@ FLOORPLAN_DEF := $(LAYOUT_DIR)/1_floorplan.def
 PLACED_DEF := $(LAYOUT_DIR)/6_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/6_place.v
 PLACED_PICTURE := $(LAYOUT_DIR)/phmm_engine_6_place.png
+LAYOUT_CLOSING := $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC) $(LAYOUT_SCRIPTS)/setup_closing.tcl flow/lib/corners.tcl
+
+FINAL_DEF := $(LAYOUT_DIR)/phmm_engine.final.def
+FINAL_NETLIST := $(LAYOUT_DIR)/phmm_engine.final.v
+FINAL_GDS := $(LAYOUT_DIR)/phmm_engine.final.gds
+ROUTED_PICTURE := $(LAYOUT_DIR)/phmm_engine_9_final.png
+VIEWS_DIR := build/views
+CORNERS := slow fast
 
 layout_environment = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) SYNTH_NETLIST=$(abspath $(LAYOUT_NETLIST)) \
-  FUNC_SDC=$(abspath $(LAYOUT_SDC)) LAYOUT_THREADS=$(LAYOUT_THREADS)
+  FUNC_SDC=$(abspath $(LAYOUT_SDC)) SHIFT_SDC=$(abspath $(LAYOUT_SHIFT_SDC)) LAYOUT_THREADS=$(LAYOUT_THREADS)
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/3_pdn.odb
 global-place: $(LAYOUT_DIR)/4_global_place.odb
 place: $(LAYOUT_DIR)/6_place.odb
+clock: $(LAYOUT_DIR)/7_clock.odb
+route: $(LAYOUT_DIR)/8_route.odb
+final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(ROUTED_PICTURE)
+signoff-layout: $(FINAL_DEF) $(FINAL_GDS)
 place-picture: $(PLACED_PICTURE)
 
 # a stage reruns when the content of its inputs changes: the stamp of their
@@ -35,6 +48,9 @@ $(LAYOUT_DIR)/3_pdn.inputs: $(LAYOUT_DIR)/2_scan_swap.odb $(LAYOUT_SCRIPTS)/pdn.
 $(LAYOUT_DIR)/4_global_place.inputs: $(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_SCRIPTS)/global_place.tcl $(LAYOUT_COMMON)
 $(LAYOUT_DIR)/5_scan_stitch.inputs: $(LAYOUT_DIR)/4_global_place.odb $(LAYOUT_SCRIPTS)/scan_stitch.tcl $(LAYOUT_COMMON)
 $(LAYOUT_DIR)/6_place.inputs: $(LAYOUT_DIR)/5_scan_stitch.odb $(LAYOUT_SCRIPTS)/place.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/7_clock.inputs: $(LAYOUT_DIR)/6_place.odb $(LAYOUT_SCRIPTS)/clock.tcl $(LAYOUT_CLOSING)
+$(LAYOUT_DIR)/8_route.inputs: $(LAYOUT_DIR)/7_clock.odb $(LAYOUT_SCRIPTS)/route.tcl $(LAYOUT_CLOSING)
+$(LAYOUT_DIR)/9_final.inputs: $(LAYOUT_DIR)/8_route.odb $(LAYOUT_SCRIPTS)/final.tcl $(LAYOUT_CLOSING)
 
 # the script of stage N_name is name.tcl; each stage writes its database, DEF
 # and netlist last, so a failed stage leaves no new result
@@ -50,11 +66,82 @@ $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.inputs
 $(FLOORPLAN_DEF): $(LAYOUT_DIR)/1_floorplan.odb ;
 $(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/6_place.odb ;
 
+# pictures
+layout_picture = $(layout_environment) PICTURE_STAGE=$(1) PICTURE_RESOLUTION=$(2) QT_QPA_PLATFORM=offscreen \
+  $(OPENROAD) -exit -no_init flow/lib/picture.tcl > $(LAYOUT_DIR)/logs/picture_$(1).log 2>&1 \
+  || { tail -20 $(LAYOUT_DIR)/logs/picture_$(1).log; exit 1; }
+
 $(PLACED_PICTURE): $(PLACED_DEF) flow/lib/picture.tcl
 	@test -n "$(OPENROAD)" || { echo "OPENROAD is not set: tools/tools.mk names the open layout tool"; exit 1; }
 	@echo "layout picture $@"
-	@$(layout_environment) PICTURE_STAGE=6_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/lib/picture.tcl \
-	  > $(LAYOUT_DIR)/logs/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
+	@$(call layout_picture,6_place,0.1)
+
+$(ROUTED_PICTURE): $(LAYOUT_DIR)/9_final.def flow/lib/picture.tcl
+	@test -n "$(OPENROAD)" || { echo "OPENROAD is not set: tools/tools.mk names the open layout tool"; exit 1; }
+	@echo "layout picture $@"
+	@$(call layout_picture,9_final,0.3)
+
+# the final stage also writes the parasitics of each corner, the constraints
+# as the timer read them, and the netlist without fill and taps
+$(LAYOUT_DIR)/9_final.def $(LAYOUT_DIR)/9_final.v: $(LAYOUT_DIR)/9_final.odb ;
+
+$(FINAL_DEF): $(LAYOUT_DIR)/9_final.def
+	cp $< $@
+
+$(FINAL_NETLIST): $(LAYOUT_DIR)/9_final.odb ;
+
+# the gds is streamed by klayout from the final def, with the kit's cell
+# layouts and the platform's layer map, and the srams, which have no layout,
+# stay black boxes
+ASAP7_GDS := $(FLOW_HOME)/platforms/asap7/gds
+STREAM_PYTHON ?= $(or $(PYTHON_EXE),python3)
+STREAM_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
+
+$(FINAL_GDS): $(FINAL_DEF) flow/lib/stream.py
+	@echo "stream $@"
+	@$(STREAM_PYTHON) flow/lib/stream.py --def $(FINAL_DEF) --top phmm_engine \
+	  --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(addprefix --lef ,$(STREAM_LEFS)) \
+	  $(foreach vt,L R SL,--gds $(ASAP7_GDS)/asap7sc7p5t_28_$(vt)_220121a.gds) --allow-empty 'fakeram*' \
+	  --out $@.new > $(LAYOUT_DIR)/logs/stream.log 2>&1 || { cat $(LAYOUT_DIR)/logs/stream.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -1 $(LAYOUT_DIR)/logs/stream.log
+
+# hand-off views: the timing models are written one corner a session, from a
+# copy of the constraints without the outside driving cell, which would
+# otherwise be counted into every arc
+VIEWS := $(VIEWS_DIR)/phmm_engine.gds $(VIEWS_DIR)/phmm_engine.lef $(VIEWS_DIR)/phmm_engine.v \
+  $(VIEWS_DIR)/phmm_engine.sdc $(foreach corner,$(CORNERS),$(VIEWS_DIR)/phmm_engine.$(corner).lib $(VIEWS_DIR)/phmm_engine.$(corner).spef)
+
+views: $(VIEWS)
+
+$(VIEWS_DIR)/phmm_engine.views.sdc: $(LAYOUT_SDC)
+	@mkdir -p $(@D)
+	sed '/^ *set_driving_cell/d' $< > $@
+
+$(VIEWS_DIR)/phmm_engine.%.lib: $(LAYOUT_DIR)/9_final.odb $(VIEWS_DIR)/phmm_engine.views.sdc $(LAYOUT_SCRIPTS)/views.tcl $(LAYOUT_CLOSING)
+	@echo "timing view $@"
+	@$(layout_environment) FUNC_SDC=$(abspath $(VIEWS_DIR)/phmm_engine.views.sdc) VIEW_CORNER=$* VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	  $(PNR_TOOL) -exit $(LAYOUT_SCRIPTS)/views.tcl > $(LAYOUT_DIR)/logs/views_$*.log 2>&1 \
+	  || { tail -30 $(LAYOUT_DIR)/logs/views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/phmm_engine.lef: $(VIEWS_DIR)/phmm_engine.$(firstword $(CORNERS)).lib ;
+
+$(VIEWS_DIR)/phmm_engine.%.spef: $(LAYOUT_DIR)/9_final.odb
+	@mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/phmm_engine.$*.spef $@
+
+$(VIEWS_DIR)/phmm_engine.gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/phmm_engine.v: $(FINAL_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/phmm_engine.sdc: $(LAYOUT_DIR)/9_final.odb
+	@mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/phmm_engine.final.sdc $@
 
 # floorplan and scan targets of the placed design
 FLOORPLAN_CHECK = python3 checks/check_floorplan.py --settings $(LAYOUT_SCRIPTS)/setup.tcl \
@@ -77,10 +164,11 @@ floorplan-check-test:
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)/*.odb $(LAYOUT_DIR)/*.def $(LAYOUT_DIR)/*.v $(LAYOUT_DIR)/*.inputs \
-	  $(LAYOUT_DIR)/*.png $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	  $(LAYOUT_DIR)/*.png $(LAYOUT_DIR)/*.gds $(LAYOUT_DIR)/*.spef $(LAYOUT_DIR)/*.sdc $(LAYOUT_DIR)/*.guide \
+	  $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports $(VIEWS_DIR)
 
 FORCE:
 
-.PHONY: floorplan pdn global-place place place-picture floorplan-check floorplan-check-test clean-layout FORCE
+.PHONY: floorplan pdn global-place place clock route final signoff-layout views place-picture floorplan-check floorplan-check-test clean-layout FORCE
 
 .DEFAULT_GOAL := $(layout_default_goal)

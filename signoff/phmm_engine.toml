@@ -33,6 +33,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the eight scan chains are swapped in and stitched by location after placement"
 
+# the register file answers OKAY (00) or SLVERR (10) only
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register file answers only OKAY or SLVERR, so bit 0 of each response is always 0"
+
+# only CONTROL.enable and STATUS.error take write data
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[2]", "s_axil_wdata[3]", "s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "the writable fields are CONTROL bit 0 and STATUS bit 1; a counter clears on any write whatever its data"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "s_axil_aresetn"]

@@ -10,6 +10,6 @@ foreach master $macro_masters {
 }
 read_def [stage_file $stage def]
 
-save_image -resolution 0.1 \
+save_image -resolution [setting PICTURE_RESOLUTION 0.1] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   [file join $build_dir ${design}_$stage.png]

@@ -76,9 +76,9 @@ foreach pair {bank_1 bank_0 input} columns [list \
     set y 0.0
     foreach inst $column {
       place_fixed $inst $x $y $orient
-      set y [expr {$y + [microns [[$inst getMaster] getHeight]]}]
+      set y [expr {$y + [microns [[$inst getMaster] getHeight]] + $macro_stack_gap}]
     }
-    lappend tops $y
+    lappend tops [expr {$y - $macro_stack_gap}]
   }
   lappend channels [list $pair [expr {$west_x + $width}] $east_x [tcl::mathfunc::max {*}$tops]]
   set south_band_top [tcl::mathfunc::max $south_band_top {*}$tops]

@@ -58,6 +58,11 @@ set turn_min_width 6.0
 set mouth_depth 6.0
 set south_band_margin 2.0
 
+# the pin rd_out[0] lies 0.048 um above a macro's lower edge, where the router
+# can't reach it beside the obstruction of an abutted macro, so stacked macros
+# stand apart
+set macro_stack_gap 0.96
+
 # macros by role: master, name pattern and count, in name order
 set macro_roles {
   read_buffer {fakeram_256x64  *read_buffer* 2}

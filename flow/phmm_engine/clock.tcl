@@ -1,0 +1,110 @@
+source [file join [file dirname [info script]] setup_closing.tcl]
+
+load_closing_stage 6_place 0
+estimate_parasitics -placement
+
+# the srams leave the clock net while the tree is built, because the tree
+# builder would give them a tree of their own that runs far ahead of the
+# registers, and each is hung on the register tree afterwards
+set srams {}
+foreach inst [[block] getInsts] {
+  if {[is_macro $inst]} {
+    set pin [$inst findITerm $sram_clock_pin]
+    if {[[$pin getNet] getName] ne $clock_port} {
+      flow_error "[$inst getName] is clocked by [[$pin getNet] getName], not $clock_port"
+    }
+    $pin disconnect
+    lappend srams $inst
+  }
+}
+
+# tree
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew $clock_max_skew \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+
+# srams onto the register tree, each driven by a copy of the nearest leaf
+# buffer of the ungated tree that shares its input net
+proc ungated {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $::clock_buffer} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
+}
+
+set leaves {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_buffer || ![ungated [[$inst findITerm A] getNet]]} {
+    continue
+  }
+  foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+    if {[[$sink getMTerm] getName] eq "CLK" && [string match SDFH* [[[$sink getInst] getMaster] getName]]} {
+      lappend leaves $inst
+      break
+    }
+  }
+}
+
+set clock_master [[ord::get_db] findMaster $clock_buffer]
+set index 0
+foreach sram $srams {
+  set pin [$sram findITerm $sram_clock_pin]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best {}
+  foreach leaf $leaves {
+    lassign [[$leaf findITerm Y] getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $leaf]
+    }
+  }
+  set leaf [lindex $best 1]
+  set buffer [odb::dbInst_create [block] $clock_master sram_clock_buffer_$index]
+  set net [odb::dbNet_create [block] sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set box [$leaf getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s on the tree beside %s, %.1f um away" [$sram getName] [$leaf getName] [microns [lindex $best 0]]]
+  incr index
+}
+global_connect
+detailed_placement
+
+# port budgets now follow the tree
+set ::clock_tree_built 1
+read_closing_constraints
+estimate_parasitics -placement
+puts [clock_figures]
+puts [slack_figures]
+
+# repair
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+# figures
+estimate_parasitics -placement
+set clock_report [clock_figures]
+set slack_report [slack_figures]
+with_output_to_variable area {
+  report_design_area
+}
+with_output_to_variable setup_paths {
+  report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+}
+with_output_to_variable hold_paths {
+  report_checks -path_delay min -group_path_count 5 -format end
+}
+write_report 7_clock.rpt [join [list $slack_report [string trim $area] \
+  [instance_counts] $clock_report $setup_paths $hold_paths] \n]
+
+save_stage 7_clock

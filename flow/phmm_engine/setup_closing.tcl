@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# setup is closed at the slow corner, hold at both
+set corners {slow fast}
+set corner_tags {slow SS fast FF}
+set liberty_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+
+set shift_sdc_file [setting SHIFT_SDC $project_dir/constraints/phmm_engine.shift.sdc]
+
+# the platform gives the mesh layers no resistance
+set mesh_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# clock tree
+set clock_port clk
+set clock_wire_layer M5
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 30
+set clock_cluster_size 16
+set clock_cluster_diameter 25
+set sram_clock_pin clk
+
+# the tree may size the clock gates, but only among the rvt cells, whose
+# simulation models the kit ships
+set clock_gate_cells {ICG*_ASAP7_75t_R}
+set clock_gate_barred {ICG*_ASAP7_75t_L}
+
+# repair after the tree
+set setup_margin 10
+set hold_margin 10
+
+# routing
+set global_route_adjustment 0.25
+set route_signal_layers M2-M7
+set route_bottom_layer M1
+set route_top_layer M7
+
+# the rows are filled before detailed routing, since decaps placed after it
+# would break spacing to the wires. Each threshold flavour has its own fillers.
+set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+source $flow_dir/lib/corners.tcl
