@@ -50,9 +50,3 @@ scheme = "reset"
 from = ["rst_n", "s_axil_aresetn"]
 modes = ["func"]
 reason = "both resets are asynchronous at their pins and pass a two-flop synchronizer in their own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "s_axil_aresetn"]
-modes = ["shift"]
-reason = "in shift mode the reset synchronizers are ordinary chain members and the resets are held inactive"
