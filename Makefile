@@ -116,7 +116,7 @@ ci-model:
 	python3 -m unittest discover -s model
 
 ci-function:
-	$(SIGNOFF_RUN) --only lock,design,bench --out build/ci/function
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage --out build/ci/function
 
 ci-mutants:
 	$(SIGNOFF_RUN) --only mutants --out build/ci/mutants

@@ -19,6 +19,9 @@ foreach inst [[block] getInsts] {
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set die_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $outline_y_step]
 set die_width [snap [expr {$core_area / $die_height}] $outline_x_step]
+if {[llength $frozen_outline] == 2} {
+  lassign $frozen_outline die_width die_height
+}
 
 # the rows stop one row short of the south and north edges, so that no rail
 # lies on the die's edge where its vias would be dropped

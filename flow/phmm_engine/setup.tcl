@@ -44,6 +44,9 @@ set array_density_margin 0.06
 set aspect_ratio 1.6
 set core_margin_y 0.27
 
+# outline frozen with the rtl: the 54% outline of its first synthesis (6,230.3 um2 of cells)
+set frozen_outline {204.768 129.6}
+
 # outline and macro corners on whole sites and M5 tracks (0.432 um) and on
 # whole rows and M4 tracks (2.16 um); the macros' M4 pins then sit on tracks
 # at any multiple of the M4 pitch
