@@ -100,7 +100,7 @@ signoff-checks: $(FINAL_DEF) $(FINAL_NETLIST)
 	exit $$status
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := model function mutants synth place early eq floorplan
+CI_STEPS := model function mutants synth place early eq floorplan selftest
 
 ci:
 	@passed=0; failed=0; \
@@ -132,6 +132,8 @@ ci-eq: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory eq NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
 
 ci-floorplan: floorplan-check floorplan-check-test
+
+ci-selftest: checks-selftest
 
 clean: clean-layout
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BENCH_DIR) build/ci

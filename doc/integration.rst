@@ -10,7 +10,8 @@ Views
 -----
 
 ``make views`` builds the hand-off views from the routed database into ``build/views/``. None of them is
-committed, and every one is rebuilt from the repository.
+committed, and every one is rebuilt from the repository. The views of the signed-off layout come from run
+R2 (commit e682905), whose sign-off ended in SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -64,9 +65,9 @@ Signals use M1 to M7 only. M8 and M9 carry the block's power mesh, and the top c
 Clocks and resets
 -----------------
 
-``clk`` is the 800 MHz core clock. The block's clock tree was built for an insertion delay of at most
-350 ps from the ``clk`` pin to every register and SRAM clock pin, and at most 420 ps to the registers of
-the divided clock. The top must balance its spine to the block's pin, taking the insertion delay from the
+``clk`` is the 800 MHz core clock. The block's clock tree reaches every register and SRAM clock pin
+between 279 and 329 ps after the ``clk`` pin at SS (160 to 202 ps at FF), and the registers of the divided
+clock at 299 to 300 ps, against limits of 350 and 420 ps, with 49 ps of skew against 80 (run R2). The top must balance its spine to the block's pin, taking the insertion delay from the
 timing models.
 
 ``axil_clk_phase`` must toggle on every ``clk`` cycle and be high in the cycle before each rising edge of
@@ -106,8 +107,9 @@ Power
 -----
 
 The block draws from its M9 VDD and VSS straps. The 3% static IR-drop limit covers the whole supply path,
-so the block's own drop and the top's drop to the block's pins add. The top must keep its share to 3% less
-the block's measured drop.
+so the block's own drop and the top's drop to the block's pins add. The block's own drop, fed over all its
+M9 straps, is 0.93% (6.5 mV) at 54.9 mW on the workload (run R2, an estimate because the SRAM power is the
+specification's figure), so the top must keep its own share to 2.07%.
 
 Scan
 ----
