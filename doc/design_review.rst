@@ -89,8 +89,9 @@ specification carries every fix. Bench runs are named by their plusarg.
      - At N = 16 the placed count came to 59,000 to 62,000 cells, 18 to 24% over 50,000
      - medium
      - N is set even from the first synthesis to come nearest 50,000 placed cells, and the floorplan is
-       drawn for that N
-     - ``runs/`` records (synthesized cells for each N tried, placed cells)
+       drawn for that N. A PE came to about 2,200 cells, not 3,300, so N = 16 was kept and placed at
+       53,243 cells
+     - ``runs/`` records (sizing S1, sign-off R2)
    * - S1
      - A core reset inside a table packet left a table of old and new entries marked valid
      - high
