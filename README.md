@@ -10,8 +10,8 @@ core clock. It is a flat hard macro in ASAP7 with eight SRAMs, for a chip top th
 ![Routed layout](doc/images/phmm_engine_routed.png)
 
 The picture is the routed design of runs R1 and R2 (the same layout), made by `make final` and reduced
-to 640 pixels. The SRAMs
-stand in mirrored pairs along the south edge, and the PE array is folded in a U above them.
+to 640 pixels. The SRAMs stand in mirrored pairs along the south edge, and the PE array is folded in a U
+above them.
 
 ## Status
 
