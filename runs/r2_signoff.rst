@@ -40,6 +40,23 @@ Placed cells                    53,243      53,243
 Static IR drop                  0.93%       0.93%
 ==============================  ==========  ==========
 
+The worst paths of the sign-off timing:
+
+.. code-block:: text
+
+   func SS setup, slack +0.0529 ns
+   Startpoint: u_pe_array.gen_pe[7].u_pe.active_tge[0]$_DFF_P_ (clocked by clk)
+   Endpoint: u_pe_array.gen_pe[7].u_pe.delete_q[4]$_DFF_P_ (clocked by clk)
+
+   func FF hold, slack +0.0027 ns
+   Startpoint: u_strip_sequencer.write_data_q[7]$_DFFE_PP_ (clocked by clk)
+   Endpoint: u_boundary_0.u_macro (clocked by clk)
+
+The setup path is a delete loop, entered from the active tGE register behind its clock gate, which the
+tree clocks about 35 ps later than the ungated registers. The per-PE report of the project reads the same
+loop at +65.5 ps with the layout flow's own extraction, against the sign-off command's +52.9 ps. The hold
+path is a boundary SRAM's write data, which needs about 50 ps of hold at every corner.
+
 Not applicable in R2: antenna, because the kit has no antenna rules, and frozen, rebuilt, levels and
 faults, which this block does not use. What R1's record lists as thin or unchecked still holds: 2.7 ps of
 hold at FF, SRAM figures from typical-only views, DRC on 55 of 273 windows, and LVS without device

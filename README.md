@@ -23,7 +23,7 @@ every one of the project's own checks passed on the same layout. `signoff/pendin
 | --- | --- | --- | --- |
 | Core clock, setup at SS with 5% OCV and 38 ps uncertainty | 1.25 ns | +52.9 ps, both modes | R2, e682905 |
 | Hold at SS and FF | met | +23.2 ps at SS, +2.7 ps at FF | R2, e682905 |
-| Delete loop of every PE, setup at SS | met, no exception | worst +65.5 ps (PE 7), no exception on any PE path | R2, e682905 |
+| Delete loop of every PE, setup at SS | met, no exception | worst +52.9 ps (PE 7) in sign-off, +65.5 ps in the own per-PE report, no exception on any PE path | R2, e682905 |
 | Delete loop of every PE, hold at FF | met, no exception | worst +43.9 ps (PE 13) | R2, e682905 |
 | Clock insertion delay | 350 ps (clk), 420 ps (axil_clk) | 279 to 329 ps (clk), 299 to 300 ps (axil_clk) at SS | R2, e682905 |
 | Clock skew | 80 ps | 46.5 ps (sign-off), 49 ps over every sink at SS | R2, e682905 |
