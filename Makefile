@@ -96,6 +96,7 @@ signoff-checks: $(FINAL_DEF) $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory pe-timing CHECK_CORNER=SS CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(SPEF_SS) || status=1; \
 	$(MAKE) --no-print-directory pe-timing CHECK_CORNER=FF CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(SPEF_FF) || status=1; \
 	$(MAKE) --no-print-directory clock-tree CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(SPEF_SS) || status=1; \
+	$(FLOORPLAN_CHECK) --floorplan $(FLOORPLAN_DEF) $(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory checks-selftest || status=1; \
 	exit $$status
 
