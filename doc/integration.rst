@@ -119,3 +119,12 @@ Full scan runs in eight chains of 1,157 or 1,158 flops from ``scan_in[k]`` to ``
 divided clock equals ``clk`` while shifting. ASAP7's scan flops have only an inverted output, so a chain
 inverts the data of every flop that follows an odd number of inversions. The scan shift simulation in
 ``checks/`` traces each chain and reports its inversion.
+
+Margins to watch
+----------------
+
+Hold at FF has 2.7 ps to spare beyond the 8 ps hold uncertainty, at the write data of a boundary SRAM
+(run R2). Timing of a block inside a top read 4 to 6 ps worse for hold in flat analysis than the block
+alone, so the top should time the block flat, with the block's netlist and SPEF, before it relies on the
+timing models for hold. The SRAMs' timing views are typical only and carry a 10% derate each way, so every
+path through them is an estimate.
