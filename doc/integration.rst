@@ -124,7 +124,8 @@ Margins to watch
 ----------------
 
 Hold at FF has 2.7 ps to spare beyond the 8 ps hold uncertainty, at the write data of a boundary SRAM
-(run R2). Timing of a block inside a top read 4 to 6 ps worse for hold in flat analysis than the block
-alone, so the top should time the block flat, with the block's netlist and SPEF, before it relies on the
-timing models for hold. The SRAMs' timing views are typical only and carry a 10% derate each way, so every
+(run R2). The sign-off command's notes on closing ASAP7 designs ("closing", section "asap7, at 20,000 cells and
+more") report hold inside a block 4 to 6 ps worse in flat timing at a top than in the block alone, so the
+top should time the block flat, with the block's netlist and SPEF, before it relies on the timing models
+for hold. The SRAMs' timing views are typical only and carry a 10% derate each way, so every
 path through them is an estimate.
