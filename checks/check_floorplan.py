@@ -206,6 +206,23 @@ def check_utilization(checker, design, masters, settings, label):
                    f"cells {cells:.0f} um2, macros {macros:.0f} um2)")
 
 
+def check_outline(checker, design, settings, label):
+    """The die against the frozen outline, and its aspect ratio against the target."""
+    target = setting(settings, "aspect_ratio", float)
+    tolerance = setting(settings, "aspect_tolerance", float)
+    frozen = [float(value) for value in setting(settings, "frozen_outline", list)]
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    ratio = width / height
+    checker.result("aspect_ratio", abs(ratio / target - 1) <= tolerance,
+                   f"{width:.3f} x {height:.3f} um is {ratio:.4f}:1 at the {label} "
+                   f"(target {target}:1 within {100 * tolerance:.1f}%)")
+    if len(frozen) == 2:
+        matches = abs(width - frozen[0]) < 1e-3 and abs(height - frozen[1]) < 1e-3
+        checker.result("outline", matches, f"{width:.3f} x {height:.3f} um at the {label}, "
+                       f"frozen outline {frozen[0]:.3f} x {frozen[1]:.3f} um")
+
+
 def check_array(checker, design, masters, settings, label):
     target = setting(settings, "target_utilization", float)
     margin = setting(settings, "array_density_margin", float)
@@ -435,6 +452,7 @@ def main():
     label = "floorplan" if arguments.floorplan else "given stage"
 
     checker = Checker()
+    check_outline(checker, placed, settings, "given stage")
     check_utilization(checker, floorplan, masters, settings, label)
     check_array(checker, floorplan, masters, settings, label)
     macros = check_macros(checker, placed, masters, sites, settings)

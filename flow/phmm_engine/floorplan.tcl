@@ -16,11 +16,23 @@ foreach inst [[block] getInsts] {
     set cell_area [expr {$cell_area + [master_area [$inst getMaster]]}]
   }
 }
+# the aspect ratio is kept exact, and the utilization follows from the height
+# on the row grid: the outline is tiled at the level above, while the
+# utilization is a starting figure
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set die_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $outline_y_step]
-set die_width [snap [expr {$core_area / $die_height}] $outline_x_step]
+set die_width [expr {round($aspect_ratio * $die_height * 1000) / 1000.0}]
 if {[llength $frozen_outline] == 2} {
   lassign $frozen_outline die_width die_height
+}
+if {abs($die_width / $die_height / $aspect_ratio - 1) > $aspect_tolerance} {
+  flow_error [format "outline %.3f x %.3f um is %.4f:1, not %s:1" $die_width $die_height \
+    [expr {$die_width / $die_height}] $aspect_ratio]
+}
+foreach {size step} [list $die_width $outline_x_step $die_height $outline_y_step] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    flow_error "outline side $size um is off the $step um grid"
+  }
 }
 
 # the rows stop one row short of the south and north edges, so that no rail
@@ -244,7 +256,7 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 set utilization [expr {100 * ($cell_area + $macro_area) / ($die_width * $die_height)}]
 write_report 1_floorplan.rpt [join [list \
-  [format "die %.3f x %.3f um" $die_width $die_height] \
+  [format "die %.3f x %.3f um, %.4f:1" $die_width $die_height [expr {$die_width / $die_height}]] \
   [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area] \
   [format "utilization %.1f %%" $utilization] \
   [format "south band top %.2f um, turn %.2f to %.2f um, rows split at %.2f um" \

@@ -42,14 +42,19 @@ set target_utilization 0.54
 set utilization_tolerance 0.01
 set array_density_margin 0.06
 set aspect_ratio 1.6
+set aspect_tolerance 0.001
 set core_margin_y 0.27
 
-# outline frozen with the rtl: the 54% outline of its first synthesis (6,230.3 um2 of cells)
-set frozen_outline {204.768 129.6}
+# outline frozen with the rtl: exactly 1.6:1, 480 sites by 60 rows, 53.3% of
+# its first synthesis (6,230.3 um2 of cells and 8,086.0 um2 of macros)
+set frozen_outline {207.36 129.6}
 
 # outline and macro corners on whole sites and M5 tracks (0.432 um) and on
 # whole rows and M4 tracks (2.16 um); the macros' M4 pins then sit on tracks
-# at any multiple of the M4 pitch
+# at any multiple of the M4 pitch. The height is taken on the row grid and the
+# width is 1.6 times it, which lands on the site grid for every whole number
+# of rows (1.6 x 2.16 = 8 x 0.432), so the aspect ratio is exact and the
+# utilization follows.
 set outline_x_step 0.432
 set outline_y_step 2.16
 set macro_x_step 0.432

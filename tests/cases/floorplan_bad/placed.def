@@ -3,7 +3,8 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN phmm_engine ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 100008 62640 ) ;
+# an outline of 1.58:1 (229 sites by 29 rows), which the aspect check must reject
+DIEAREA ( 0 0 ) ( 98928 62640 ) ;
 ROW ROW_0 asap7sc7p5t 0 0 N DO 1852 BY 1 STEP 54 0 ;
 COMPONENTS 5 ;
     - u_read_buffer_0.u_macro fakeram_256x64 + FIXED ( 10368 0 ) E + HALO 2000 2000 2000 2000 ;
