@@ -12,9 +12,14 @@ set_clock_uncertainty -hold 8 [get_clocks {clk axil_clk}]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the fakeram views are typical only, so the macros take 10% each way
+# the fakeram views are typical only, so the macros take 10% each way: their
+# delays 10% shorter early and 10% longer late, and their setup and hold check
+# times each 10% longer. The timer applies a check derate's -late value to setup
+# checks and its -early value to hold checks (run D1 in runs/).
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram*]
 
 # outside drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
