@@ -16,7 +16,8 @@ need = test -f $(1) || { echo "FAIL $(1) not found"; exit 1; }
 expect = line=$$(grep -m1 -e '$(1)' $(2)) || { echo "FAIL $(3)"; exit 1; }; echo "  caught: $$line"
 
 checks: scan-shift power-up power-up-netlist vt-share pe-timing clock-tree
-checks-selftest: scan-shift-selftest power-up-selftest vt-share-selftest pe-timing-selftest clock-tree-selftest
+checks-selftest: scan-shift-selftest power-up-selftest vt-share-selftest pe-timing-selftest clock-tree-selftest \
+  correlation-selftest
 
 # scan shift, which traces the chains and then shifts a pattern through all eight at 100 MHz
 SCAN_DIR := $(CHECKS_DIR)/scan
@@ -144,6 +145,55 @@ pe-timing-selftest:
 	@$(call expect,PE 5 has no setup path in its delete loop,$(TIMING_DIR)/selftest/false_path.rpt,the missing row went unseen)
 	@echo "per-PE timing selftest: pass"
 
+# the delete loop of every PE at SS and FF, one session each, merged into a document
+CHECK_SPEF_SS ?= $(CHECK_SPEF)
+CHECK_SPEF_FF ?= $(CHECK_SPEF)
+PE_TABLE_DOC ?= doc/timing_pe.rst
+PE_TABLE_NOTES ?= doc/timing_pe_notes.rst.in
+PE_TABLE_ORIGIN ?=
+RUN_NAME ?=
+COMMIT ?= $(shell git describe --always --dirty --abbrev=7)
+
+pe-table: pe-timing-selftest
+	@$(call need,$(CHECK_DEF))
+	@mkdir -p $(TIMING_DIR)
+	@status=0; \
+	( $(call layout_session,$(CHECK_DEF),$(CHECK_SDC),SS,$(TIMING_DIR)/pe_SS,CHECK_SPEF=$(CHECK_SPEF_SS),checks/pe_timing.tcl) ) || status=1; \
+	( $(call layout_session,$(CHECK_DEF),$(CHECK_SDC),FF,$(TIMING_DIR)/pe_FF,CHECK_SPEF=$(CHECK_SPEF_FF),checks/pe_timing.tcl) ) || status=1; \
+	python3 checks/pe_table.py --ss $(TIMING_DIR)/pe_SS.rpt --ff $(TIMING_DIR)/pe_FF.rpt \
+	  --multicycle $(TIMING_DIR)/selftest/multicycle.rpt --false-path $(TIMING_DIR)/selftest/false_path.rpt \
+	  --notes $(PE_TABLE_NOTES) --run "$(RUN_NAME)" --commit "$(COMMIT)" --parasitics-origin "$(PE_TABLE_ORIGIN)" \
+	  --output $(PE_TABLE_DOC) || status=1; \
+	exit $$status
+
+# the flow's endpoint slack against the sign-off command's, on the ten worst setup endpoints at SS
+# and the ten worst hold endpoints at SS and FF
+CORRELATION_DIR := $(CHECKS_DIR)/correlation
+CORRELATION_SIGNOFF ?= build/signoff/phmm_engine
+CORRELATION_LABEL ?= flow
+
+endpoint_slack = $(call layout_session,$(CHECK_DEF),$(CHECK_SDC),$(1),$(CORRELATION_DIR)/$(CORRELATION_LABEL)_$(1),CHECK_SPEF=$(2),checks/endpoint_slack.tcl) > /dev/null
+
+correlate = python3 checks/correlate.py --label $(CORRELATION_LABEL) --setup-corner SS \
+  --corner SS $(1)_SS.rpt $(2)/timing/func/SS/sta.tsv --corner FF $(1)_FF.rpt $(2)/timing/func/FF/sta.tsv
+
+correlation:
+	@$(call need,$(CHECK_DEF))
+	@mkdir -p $(CORRELATION_DIR)
+	@$(call endpoint_slack,SS,$(CHECK_SPEF_SS))
+	@$(call endpoint_slack,FF,$(CHECK_SPEF_FF))
+	@$(call correlate,$(CORRELATION_DIR)/$(CORRELATION_LABEL),$(CORRELATION_SIGNOFF)) > $(CORRELATION_DIR)/$(CORRELATION_LABEL).rpt; \
+	status=$$?; cat $(CORRELATION_DIR)/$(CORRELATION_LABEL).rpt; exit $$status
+
+# a dump whose slack is 20 ps off on one of the worst endpoints must fail
+correlation-selftest:
+	@mkdir -p $(CORRELATION_DIR)/selftest
+	@if python3 checks/correlate.py --setup-corner SS --corner SS tests/cases/selftest/correlation_flow.rpt \
+	  tests/cases/selftest/correlation_signoff.tsv > $(CORRELATION_DIR)/selftest/shifted.rpt; then \
+	  echo "FAIL the correlation passed a 20 ps difference"; exit 1; fi
+	@$(call expect,FAIL SS setup u_pe.delete_q.0./D: -20.0 ps,$(CORRELATION_DIR)/selftest/shifted.rpt,the difference went unseen)
+	@echo "correlation selftest: pass"
+
 # clock insertion delay and skew at both corners; before the clock tree is built the clocks
 # are propagated through the placed but unbuffered nets, so the check is expected to fail there
 clock-tree:
@@ -167,6 +217,6 @@ clock-tree-selftest:
 	@echo "clock tree selftest: pass"
 
 .PHONY: checks checks-selftest scan-shift scan-shift-selftest power-up power-up-netlist power-up-selftest \
-  vt-share vt-share-selftest pe-timing pe-timing-selftest clock-tree clock-tree-selftest
+  vt-share vt-share-selftest pe-timing pe-timing-selftest pe-table correlation correlation-selftest clock-tree clock-tree-selftest
 
 .DEFAULT_GOAL := $(checks_default_goal)
