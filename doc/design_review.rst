@@ -20,7 +20,7 @@ specification carries every fix. Bench runs are named by their plusarg.
      - high
      - A table packet is held at its header until every earlier pair has finished its lookups, and a pair's
        lookups wait for every earlier table packet
-     - ``+test=table_reload``
+     - ``+test=table_reload``, fault ``r1_table_reload``
    * - R2
      - The platform's SRAM models merge writes and drive unknown data. R = 64 read row 16 merged with row
        48, and a first pair with R = 35 looked up records 40 to 47, never written, which made the whole
@@ -28,7 +28,7 @@ specification carries every fix. Bench runs are named by their plusarg.
      - high
      - Own overwriting model of each macro. No lookup for rows past R
      - ``+test=edges`` (R = 64, three pairs reusing both buffers, first pair R = 35 in a four-state run
-       from power-up)
+       from power-up), fault ``r2_sram_merge``
    * - R3
      - The strip-start flag travelled with column 1, so M(1,1) of pair B used pair A's last-row tGC (40
        against 24) and came out 16 too high
@@ -47,7 +47,7 @@ specification carries every fix. Bench runs are named by their plusarg.
      - high
      - An in-packet flag kept through a core reset drops beats through the next TLAST. Unknown types are
        malformed, and a malformed table clears table-valid
-     - ``+test=core_reset``, ``+test=malformed``
+     - ``+test=core_reset``, ``+test=malformed``, fault ``r5_in_packet_reset``
    * - R6
      - With the divider in the core domain, ``axil_clk`` stayed stopped through power-on, so the AXI4-Lite
        synchronizer never saw its reset and the registers came up unknown
@@ -55,7 +55,7 @@ specification carries every fix. Bench runs are named by their plusarg.
      - The divider's registers take no reset and lock to the phase input within four cycles, so
        ``axil_clk`` runs through every reset
      - ``+test=registers`` (four-state, from power-up with both resets), ``+test=core_reset`` (register
-       access during the core reset)
+       access during the core reset), fault ``r6_divider_reset``
    * - R7
      - ``rvalid`` stayed high for about 5 ns after ``s_axil_aresetn`` fell, and ``s_axis_tready`` for two
        edges after ``rst_n`` fell
@@ -97,19 +97,19 @@ specification carries every fix. Bench runs are named by their plusarg.
      - high
      - Table-valid is cleared before the first entry write and set only after a whole correct packet, and
        a core reset keeps it
-     - ``+test=core_reset``
+     - ``+test=core_reset``, fault ``s1_table_valid_kept``
    * - S2
      - With the score port blocked, the array kept finishing pairs and a score could be overwritten
      - high
      - A pair starts only with a score entry reserved for it
-     - ``+test=output_block``
+     - ``+test=output_block``, fault ``s2_unreserved_score``
    * - S3
      - The raw-pin gate on valid and ready outputs let the loader count a beat that the fabric never
        transferred, and changed outputs asynchronously
      - high
      - The gate is removed. Outputs are registers cleared by the synchronized reset, and the in-packet flag
        counts every transferred beat
-     - ``+test=core_reset``, ``+test=axil_reset``
+     - ``+test=core_reset``, ``+test=axil_reset``, fault ``s3_raw_pin_gate``
    * - S4
      - Loading the first strip's costs before its start broke the cycle bound for short reads
      - medium

@@ -50,3 +50,39 @@ scheme = "reset"
 from = ["rst_n", "s_axil_aresetn"]
 modes = ["func"]
 reason = "both resets are asynchronous at their pins and pass a two-flop synchronizer in their own domain"
+
+# findings of the design review, each put back into a copy of the RTL or its SRAM model
+[[fault]]
+name = "r1_table_reload"
+patch = "tests/cases/faults/r1_table_reload.patch"
+fails = "bench:run/test=table_reload"
+
+[[fault]]
+name = "r2_sram_merge"
+patch = "tests/cases/faults/r2_sram_merge.patch"
+fails = "bench:run/test=edges"
+
+[[fault]]
+name = "r5_in_packet_reset"
+patch = "tests/cases/faults/r5_in_packet_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+name = "r6_divider_reset"
+patch = "tests/cases/faults/r6_divider_reset.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+name = "s1_table_valid_kept"
+patch = "tests/cases/faults/s1_table_valid_kept.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+name = "s2_unreserved_score"
+patch = "tests/cases/faults/s2_unreserved_score.patch"
+fails = "bench:run/test=output_block"
+
+[[fault]]
+name = "s3_raw_pin_gate"
+patch = "tests/cases/faults/s3_raw_pin_gate.patch"
+fails = "bench:run/test=axil_reset"
