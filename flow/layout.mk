@@ -18,7 +18,8 @@ LAYOUT_CLOSING := $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC) $(LAYOUT_SCRIPTS)/setup_c
 FINAL_DEF := $(LAYOUT_DIR)/phmm_engine.final.def
 FINAL_NETLIST := $(LAYOUT_DIR)/phmm_engine.final.v
 FINAL_GDS := $(LAYOUT_DIR)/phmm_engine.final.gds
-ROUTED_PICTURE := $(LAYOUT_DIR)/phmm_engine_9_final.png
+ROUTED_PICTURE := $(LAYOUT_DIR)/phmm_engine_10_final.png
+OVERVIEW_PICTURE := $(LAYOUT_DIR)/phmm_engine_overview.png
 VIEWS_DIR := build/views
 CORNERS := slow fast
 
@@ -31,7 +32,8 @@ global-place: $(LAYOUT_DIR)/4_global_place.odb
 place: $(LAYOUT_DIR)/6_place.odb
 clock: $(LAYOUT_DIR)/7_clock.odb
 route: $(LAYOUT_DIR)/8_route.odb
-final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(ROUTED_PICTURE)
+eco: $(LAYOUT_DIR)/9_eco.odb
+final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(ROUTED_PICTURE) $(OVERVIEW_PICTURE)
 signoff-layout: $(FINAL_DEF) $(FINAL_GDS)
 place-picture: $(PLACED_PICTURE)
 
@@ -50,7 +52,8 @@ $(LAYOUT_DIR)/5_scan_stitch.inputs: $(LAYOUT_DIR)/4_global_place.odb $(LAYOUT_SC
 $(LAYOUT_DIR)/6_place.inputs: $(LAYOUT_DIR)/5_scan_stitch.odb $(LAYOUT_SCRIPTS)/place.tcl $(LAYOUT_COMMON)
 $(LAYOUT_DIR)/7_clock.inputs: $(LAYOUT_DIR)/6_place.odb $(LAYOUT_SCRIPTS)/clock.tcl $(LAYOUT_CLOSING)
 $(LAYOUT_DIR)/8_route.inputs: $(LAYOUT_DIR)/7_clock.odb $(LAYOUT_SCRIPTS)/route.tcl $(LAYOUT_CLOSING)
-$(LAYOUT_DIR)/9_final.inputs: $(LAYOUT_DIR)/8_route.odb $(LAYOUT_SCRIPTS)/final.tcl $(LAYOUT_CLOSING)
+$(LAYOUT_DIR)/9_eco.inputs: $(LAYOUT_DIR)/8_route.odb $(LAYOUT_DIR)/8_route.spef $(LAYOUT_SCRIPTS)/eco.tcl $(LAYOUT_CLOSING)
+$(LAYOUT_DIR)/10_final.inputs: $(LAYOUT_DIR)/9_eco.odb $(LAYOUT_DIR)/9_eco.spef $(LAYOUT_SCRIPTS)/final.tcl $(LAYOUT_CLOSING)
 
 # the script of stage N_name is name.tcl; each stage writes its database, DEF
 # and netlist last, so a failed stage leaves no new result
@@ -62,6 +65,14 @@ $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.inputs
 	$(layout_environment) $(PNR_TOOL) -exit $(LAYOUT_SCRIPTS)/$(patsubst $(firstword $(subst _, ,$*))_%,%,$*).tcl \
 	  > $(LAYOUT_DIR)/logs/$*.log 2>&1 || { tail -40 $(LAYOUT_DIR)/logs/$*.log; exit 1; }; \
 	echo "layout stage $* took $$(( $$(date +%s) - start )) s"
+
+# routed stages are extracted by the open tool, with sign-off's rules and cut
+# resistances, because the router's extraction reads more capacitance
+$(LAYOUT_DIR)/%.spef: $(LAYOUT_DIR)/%.odb $(LAYOUT_SCRIPTS)/extract.tcl $(LAYOUT_CLOSING)
+	@test -n "$(OPENROAD)" || { echo "OPENROAD is not set: tools/tools.mk names the open layout tool"; exit 1; }
+	@echo "extraction of $*"
+	@$(layout_environment) EXTRACT_STAGE=$* $(OPENROAD) -threads $(LAYOUT_THREADS) -exit -no_init $(LAYOUT_SCRIPTS)/extract.tcl \
+	  > $(LAYOUT_DIR)/logs/extract_$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/extract_$*.log; exit 1; }
 
 $(FLOORPLAN_DEF): $(LAYOUT_DIR)/1_floorplan.odb ;
 $(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/6_place.odb ;
@@ -76,19 +87,25 @@ $(PLACED_PICTURE): $(PLACED_DEF) flow/lib/picture.tcl
 	@echo "layout picture $@"
 	@$(call layout_picture,6_place,0.1)
 
-$(ROUTED_PICTURE): $(LAYOUT_DIR)/9_final.def flow/lib/picture.tcl
+$(ROUTED_PICTURE): $(LAYOUT_DIR)/10_final.def flow/lib/picture.tcl
 	@test -n "$(OPENROAD)" || { echo "OPENROAD is not set: tools/tools.mk names the open layout tool"; exit 1; }
 	@echo "layout picture $@"
-	@$(call layout_picture,9_final,0.3)
+	@$(call layout_picture,10_final,0.3)
+
+overview: $(OVERVIEW_PICTURE)
+
+$(OVERVIEW_PICTURE): $(FLOORPLAN_DEF) flow/lib/overview.py
+	@echo "overview picture $@"
+	@$(STREAM_PYTHON) flow/lib/overview.py --def $(FLOORPLAN_DEF) $(addprefix --lef ,$(MACRO_LEFS)) --out $@
 
 # the final stage also writes the parasitics of each corner, the constraints
 # as the timer read them, and the netlist without fill and taps
-$(LAYOUT_DIR)/9_final.def $(LAYOUT_DIR)/9_final.v: $(LAYOUT_DIR)/9_final.odb ;
+$(LAYOUT_DIR)/10_final.def $(LAYOUT_DIR)/10_final.v: $(LAYOUT_DIR)/10_final.odb ;
 
-$(FINAL_DEF): $(LAYOUT_DIR)/9_final.def
+$(FINAL_DEF): $(LAYOUT_DIR)/10_final.def
 	cp $< $@
 
-$(FINAL_NETLIST): $(LAYOUT_DIR)/9_final.odb ;
+$(FINAL_NETLIST): $(LAYOUT_DIR)/10_final.odb ;
 
 # the gds is streamed by klayout from the final def, with the kit's cell
 # layouts and the platform's layer map, and the srams, which have no layout,
@@ -109,9 +126,16 @@ $(FINAL_GDS): $(FINAL_DEF) flow/lib/stream.py
 
 # hand-off views: the timing models are written one corner a session, from a
 # copy of the constraints without the outside driving cell, which would
-# otherwise be counted into every arc
+# otherwise be counted into every arc. The constraints of both modes are
+# written as the timer holds them after the clock tree, in a session that
+# loads the final stage as the final stage does (both corners and modes);
+# phmm_engine.sdc is the functional one under its former name. The views come
+# from the final stage's database, whose name VIEWS_STAGE follows.
+VIEWS_STAGE := 10_final
+VIEWS_DB := $(LAYOUT_DIR)/$(VIEWS_STAGE).odb
 VIEWS := $(VIEWS_DIR)/phmm_engine.gds $(VIEWS_DIR)/phmm_engine.lef $(VIEWS_DIR)/phmm_engine.v \
-  $(VIEWS_DIR)/phmm_engine.sdc $(foreach corner,$(CORNERS),$(VIEWS_DIR)/phmm_engine.$(corner).lib $(VIEWS_DIR)/phmm_engine.$(corner).spef)
+  $(VIEWS_DIR)/phmm_engine.sdc $(VIEWS_DIR)/phmm_engine.func.sdc $(VIEWS_DIR)/phmm_engine.shift.sdc \
+  $(foreach corner,$(CORNERS),$(VIEWS_DIR)/phmm_engine.$(corner).lib $(VIEWS_DIR)/phmm_engine.$(corner).spef)
 
 views: $(VIEWS)
 
@@ -119,15 +143,28 @@ $(VIEWS_DIR)/phmm_engine.views.sdc: $(LAYOUT_SDC)
 	@mkdir -p $(@D)
 	sed '/^ *set_driving_cell/d' $< > $@
 
-$(VIEWS_DIR)/phmm_engine.%.lib: $(LAYOUT_DIR)/9_final.odb $(VIEWS_DIR)/phmm_engine.views.sdc $(LAYOUT_SCRIPTS)/views.tcl $(LAYOUT_CLOSING)
+$(VIEWS_DIR)/phmm_engine.%.lib: $(VIEWS_DB) $(VIEWS_DIR)/phmm_engine.views.sdc $(LAYOUT_SCRIPTS)/views.tcl $(LAYOUT_CLOSING)
 	@echo "timing view $@"
 	@$(layout_environment) FUNC_SDC=$(abspath $(VIEWS_DIR)/phmm_engine.views.sdc) VIEW_CORNER=$* VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
-	  $(PNR_TOOL) -exit $(LAYOUT_SCRIPTS)/views.tcl > $(LAYOUT_DIR)/logs/views_$*.log 2>&1 \
+	  VIEWS_STAGE=$(VIEWS_STAGE) $(PNR_TOOL) -exit $(LAYOUT_SCRIPTS)/views.tcl > $(LAYOUT_DIR)/logs/views_$*.log 2>&1 \
 	  || { tail -30 $(LAYOUT_DIR)/logs/views_$*.log; exit 1; }
 
 $(VIEWS_DIR)/phmm_engine.lef: $(VIEWS_DIR)/phmm_engine.$(firstword $(CORNERS)).lib ;
 
-$(VIEWS_DIR)/phmm_engine.%.spef: $(LAYOUT_DIR)/9_final.odb
+# both modes in one session, so the shift file comes with the functional one
+$(VIEWS_DIR)/phmm_engine.func.sdc: $(VIEWS_DB) $(LAYOUT_SCRIPTS)/views.tcl $(LAYOUT_CLOSING)
+	@mkdir -p $(@D)
+	@echo "constraints views $@ $(VIEWS_DIR)/phmm_engine.shift.sdc"
+	@$(layout_environment) VIEW_KIND=constraints VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_STAGE=$(VIEWS_STAGE) \
+	  $(PNR_TOOL) -exit $(LAYOUT_SCRIPTS)/views.tcl > $(LAYOUT_DIR)/logs/views_constraints.log 2>&1 \
+	  || { tail -30 $(LAYOUT_DIR)/logs/views_constraints.log; exit 1; }
+
+$(VIEWS_DIR)/phmm_engine.shift.sdc: $(VIEWS_DIR)/phmm_engine.func.sdc ;
+
+$(VIEWS_DIR)/phmm_engine.sdc: $(VIEWS_DIR)/phmm_engine.func.sdc
+	cp $< $@
+
+$(VIEWS_DIR)/phmm_engine.%.spef: $(VIEWS_DB)
 	@mkdir -p $(@D)
 	cp $(LAYOUT_DIR)/phmm_engine.$*.spef $@
 
@@ -138,10 +175,6 @@ $(VIEWS_DIR)/phmm_engine.gds: $(FINAL_GDS)
 $(VIEWS_DIR)/phmm_engine.v: $(FINAL_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
-
-$(VIEWS_DIR)/phmm_engine.sdc: $(LAYOUT_DIR)/9_final.odb
-	@mkdir -p $(@D)
-	cp $(LAYOUT_DIR)/phmm_engine.final.sdc $@
 
 # floorplan and scan targets of the placed design
 FLOORPLAN_CHECK = python3 checks/check_floorplan.py --settings $(LAYOUT_SCRIPTS)/setup.tcl \
@@ -169,6 +202,6 @@ clean-layout:
 
 FORCE:
 
-.PHONY: floorplan pdn global-place place clock route final signoff-layout views place-picture floorplan-check floorplan-check-test clean-layout FORCE
+.PHONY: floorplan pdn global-place place clock route eco final overview signoff-layout views place-picture floorplan-check floorplan-check-test clean-layout FORCE
 
 .DEFAULT_GOAL := $(layout_default_goal)

@@ -24,13 +24,7 @@ proc read_corner_libraries {{corners {}}} {
   if {[llength $corners] > 1} {
     define_corners {*}$corners
   }
-  read_lef $::tech_lef
-  foreach lef $::cell_lefs {
-    read_lef $lef
-  }
-  foreach master $::macro_masters {
-    read_lef $::platform_dir/lef/$master.lef
-  }
+  read_lefs
   foreach corner $corners {
     foreach liberty [corner_liberty_files $corner] {
       if {[llength $corners] > 1} {
@@ -48,6 +42,38 @@ proc set_closing_rc {} {
     set_layer_rc -layer $layer -resistance $resistance
   }
   set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+# the technology LEF gives the cuts no resistance
+proc apply_cut_resistance {} {
+  set tech [[ord::get_db] getTech]
+  dict for {layer resistance} $::via_cut_resistance {
+    set cut [$tech findLayer $layer]
+    if {$cut eq "NULL" || [$cut getType] ne "CUT"} {
+      flow_error "via_cut_resistance names $layer, which is no cut layer"
+    }
+    $cut setResistance $resistance
+  }
+}
+
+# asap7 has one set of extraction rules, so one file serves every corner and
+# its shift scene, and the corners differ in their libraries alone
+proc read_corner_parasitics {spef} {
+  if {![file exists $spef]} {
+    flow_error "parasitics $spef not found"
+  }
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+    read_spef -corner shift_$corner $spef
+  }
+}
+
+proc extract_corners {spef} {
+  apply_cut_resistance
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_corner_parasitics $spef
 }
 
 # the same check of unmatched names as read_constraints, for one mode

@@ -1,4 +1,4 @@
-proc read_libraries {} {
+proc read_lefs {} {
   read_lef $::tech_lef
   foreach lef $::cell_lefs {
     read_lef $lef
@@ -6,6 +6,10 @@ proc read_libraries {} {
   foreach master $::macro_masters {
     read_lef $::platform_dir/lef/$master.lef
   }
+}
+
+proc read_libraries {} {
+  read_lefs
   foreach liberty $::liberty_files {
     read_liberty $liberty
   }

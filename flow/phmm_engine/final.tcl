@@ -1,9 +1,7 @@
 source [file join [file dirname [info script]] setup_closing.tcl]
 
-load_closing_stage 8_route
-
-# results are written before extraction, which drops the router's patches
-save_stage 9_final
+load_closing_stage 9_eco
+save_stage 10_final
 write_sdc [file join $build_dir $design.final.sdc]
 
 # the hand-off netlist leaves out the cells without logic
@@ -15,18 +13,12 @@ foreach master [lsort -unique [lmap inst [[block] getInsts] {[$inst getMaster] g
 }
 write_verilog -remove_cells $physical [file join $build_dir $design.final.v]
 
-# asap7 has one set of extraction rules, so the corners' parasitics are the
-# same file and the corners differ in their libraries alone
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# the open extractor's parasitics of the eco stage serve every corner, since
+# asap7 has one set of extraction rules
 foreach corner $corners {
-  write_spef [file join $build_dir $design.$corner.spef]
+  file copy -force [stage_file 9_eco spef] [file join $build_dir $design.$corner.spef]
 }
-foreach corner $corners {
-  read_spef -corner $corner [file join $build_dir $design.$corner.spef]
-  read_spef -corner shift_$corner [file join $build_dir $design.$corner.spef]
-}
+read_corner_parasitics [stage_file 9_eco spef]
 
 # figures
 set clock_report [clock_figures]
@@ -43,6 +35,6 @@ with_output_to_variable hold_paths {
 with_output_to_variable worst_path {
   report_checks -path_delay max -scenes slow -path_group clk -fields {slew capacitance} -digits 1
 }
-write_report 9_final.rpt [join [list $slack_report [string trim $area] \
+write_report 10_final.rpt [join [list $slack_report [string trim $area] \
   [instance_counts] \
   $clock_report $setup_paths $hold_paths $worst_path] \n]

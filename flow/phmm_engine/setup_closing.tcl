@@ -10,6 +10,10 @@ set shift_sdc_file [setting SHIFT_SDC $project_dir/constraints/phmm_engine.shift
 # the platform gives the mesh layers no resistance
 set mesh_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
+# cut resistance in ohms, as the platform gives it for estimates, with V9,
+# which it leaves out, taken as V8
+set via_cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
 # clock tree
 set clock_port clk
 set clock_wire_layer M5
@@ -39,5 +43,16 @@ set route_top_layer M7
 set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# an end that the eco's repair leaves short of hold gets up to
+# eco_pin_buffer_depth buffers in front of its pin
+set eco_pin_buffer_depth 3
+set eco_hold_buffer BUFx2_ASAP7_75t_L
+
+# beside the srams the router can fail to reach a pin with its neighbours'
+# wires in place, so the wires within eco_reroute_reach (um) of what a route
+# leaves are taken off and routed again, up to eco_route_rounds routes in all
+set eco_reroute_reach 3.0
+set eco_route_rounds 4
 
 source $flow_dir/lib/corners.tcl
