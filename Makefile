@@ -1,6 +1,7 @@
 include tools/tools.mk
 -include flow/layout.mk
 include checks/checks.mk
+include checks/views.mk
 
 TOP := phmm_engine
 DESIGN := designs/$(TOP).json
@@ -83,6 +84,8 @@ early: $(EARLY)
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 SPEF_SS = $(VIEWS_DIR)/phmm_engine.slow.spef
 SPEF_FF = $(VIEWS_DIR)/phmm_engine.fast.spef
+PARASITICS_ORIGIN = extracted from the final layout by the open extractor with sign-off's rules and cut resistances
+RUN_NAME ?= local
 
 signoff: signoff-layout views
 	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT)
@@ -96,6 +99,12 @@ signoff-checks: $(FINAL_DEF) $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory pe-timing CHECK_CORNER=SS CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(SPEF_SS) || status=1; \
 	$(MAKE) --no-print-directory pe-timing CHECK_CORNER=FF CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(SPEF_FF) || status=1; \
 	$(MAKE) --no-print-directory clock-tree CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(SPEF_SS) || status=1; \
+	$(MAKE) --no-print-directory pe-table CHECK_DEF=$(FINAL_DEF) CHECK_SPEF_SS=$(SPEF_SS) CHECK_SPEF_FF=$(SPEF_FF) \
+	  PE_TABLE_ORIGIN="$(PARASITICS_ORIGIN)" RUN_NAME="$(RUN_NAME)" || status=1; \
+	$(MAKE) --no-print-directory correlation CHECK_DEF=$(FINAL_DEF) CHECK_SPEF_SS=$(SPEF_SS) CHECK_SPEF_FF=$(SPEF_FF) \
+	  CORRELATION_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory view-check || status=1; \
+	$(MAKE) --no-print-directory view-check-selftest || status=1; \
 	$(FLOORPLAN_CHECK) --floorplan $(FLOORPLAN_DEF) $(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory checks-selftest || status=1; \
 	exit $$status
