@@ -82,13 +82,14 @@ early: $(EARLY)
 
 # whole sign-off from a clean build: the layout to GDS, the views, the sign-off command and the own checks
 SIGNOFF_OUT ?= build/signoff/$(TOP)
+SIGNOFF_FLAGS ?=
 SPEF_SS = $(VIEWS_DIR)/phmm_engine.slow.spef
 SPEF_FF = $(VIEWS_DIR)/phmm_engine.fast.spef
 PARASITICS_ORIGIN = extracted from the final layout by the open extractor with sign-off's rules and cut resistances
 RUN_NAME ?= local
 
 signoff: signoff-layout views
-	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT)
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory signoff-checks
 
 signoff-checks: $(FINAL_DEF) $(FINAL_NETLIST)

@@ -1,9 +1,10 @@
 source [file join [file dirname [info script]] layout_session.tcl]
 
-# the clock tree is timed as built, as at sign-off
+# parasitics ahead of the constraints, as at sign-off, because the port budgets
+# count from a register picked by its clock arrival
+set parasitics [read_parasitics]
 set ::clock_tree_built 1
 read_sdc $sdc_file
-set parasitics [read_parasitics]
 set_propagated_clock [all_clocks]
 
 set lines [list "# endpoint slack at $corner, parasitics $parasitics, constraints $sdc_file"]

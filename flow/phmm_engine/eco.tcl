@@ -148,8 +148,10 @@ if {[miss_count $before] == 0} {
   }
   lappend lines "" "no misses: the database is passed through unchanged"
   write_report 9_eco.rpt [join $lines \n]
+  # the copies keep the route stage's dates, which make would take as out of date
   foreach extension {odb def v} {
     file copy -force [stage_file 8_route $extension] [stage_file 9_eco $extension]
+    file mtime [stage_file 9_eco $extension] [clock seconds]
   }
   exit
 }
