@@ -99,13 +99,27 @@ proc read_closing_constraints {} {
 
 # behind the clock tree the port budgets count from the registers' mean
 # clock arrival
-proc load_closing_stage {stage {tree_built 1}} {
+# with extracted parasitics they are read ahead of the constraints, as at
+# sign-off, because each port budget counts from a register picked by its
+# clock arrival when the constraints are read
+proc load_closing_stage {stage {tree_built 1} {spef {}}} {
   read_corner_libraries
   read_db [stage_file $stage odb]
+  if {$spef ne {}} {
+    if {![file exists $spef]} {
+      flow_error "parasitics $spef not found"
+    }
+    foreach corner $::corners {
+      read_spef -corner $corner $spef
+    }
+  }
   set ::clock_tree_built $tree_built
   read_closing_constraints
   foreach corner $::corners {
     define_scene shift_$corner -mode shift -liberty [corner_liberty_files $corner]
+    if {$spef ne {}} {
+      read_spef -corner shift_$corner $spef
+    }
   }
   set_closing_rc
   set_dont_use $::dont_use_cells

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup_closing.tcl]
 
-load_closing_stage 8_route
+load_closing_stage 8_route 1 [stage_file 8_route spef]
 set_routing_layers -signal $route_signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $route_signal_layers $global_route_adjustment
 
@@ -128,7 +128,6 @@ proc signal_nets {} {
 }
 
 # misses on the parasitics of the routed stage
-read_corner_parasitics [stage_file 8_route spef]
 set before [eco_figures]
 set missed_ends {}
 foreach {delay kind} {max setup min hold} {

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup_closing.tcl]
 
-load_closing_stage 9_eco
+load_closing_stage 9_eco 1 [stage_file 9_eco spef]
 save_stage 10_final
 write_sdc [file join $build_dir $design.final.sdc]
 
@@ -18,7 +18,6 @@ write_verilog -remove_cells $physical [file join $build_dir $design.final.v]
 foreach corner $corners {
   file copy -force [stage_file 9_eco spef] [file join $build_dir $design.$corner.spef]
 }
-read_corner_parasitics [stage_file 9_eco spef]
 
 # figures
 set clock_report [clock_figures]

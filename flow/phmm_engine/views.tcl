@@ -27,7 +27,7 @@ proc write_mode_sdc {mode file} {
 }
 
 if {[setting VIEW_KIND timing] eq "constraints"} {
-  load_closing_stage $final_stage
+  load_closing_stage $final_stage 1 [file join $build_dir $design.[lindex $corners 0].spef]
   foreach mode {func shift} {
     write_mode_sdc $mode [file join $views_dir $design.$mode.sdc]
   }
