@@ -35,7 +35,11 @@ set hold_margin 10
 # routing
 set global_route_adjustment 0.25
 set route_signal_layers M2-M7
-set route_bottom_layer M1
+
+# the detailed router reaches the cells' M1 pins from M2 only. Its own M1
+# patches over a pin broke the kit's rule that a V0 is exactly as wide as
+# the M1 across it (V0.M1.AUX.3, run R3), which its own check can't see.
+set route_bottom_layer M2
 set route_top_layer M7
 
 # the rows are filled before detailed routing, since decaps placed after it
