@@ -13,11 +13,24 @@ P1    (tree)    N = 12, first flow      placement           +59.0     0        -
 P2    db00764   N = 16                  placement           +71.3     0        +24.3      -         -      6,230      45,796
 R1    2d19148   N = 16                  sign-off            +52.9     0        +2.7       0         0      7,779      53,243
 R2    e682905   N = 16, clean checkout  sign-off, PASS      +52.9     0        +2.7       0         0      7,779      53,243
+D1    e682905   R2, SRAM check derate   timing probe        -         -        -2.3       -         -      -          -
+C1    e682905   R2, extraction compare  timing probe        +52.9     0        +2.7       -         -      -          -
+F1    a999248   design faults           faults, 7 of 7      -         -        -          -         -      -          -
+E1    e682905   R2 routes, ECO stage    ECO                 +52.1     0        +9.1       -         0      -          54,101
+P3    e54bc5c   1.6:1 outline           placement           +56.2     0        -          -         -      6,230      49,796
+Q1    dba860e   1.6:1, open extractor   sign-off, timing    +76.7     0        +4.5       0         -      -          53,266
+R3    6636862   1.6:1, clean checkout   sign-off, FAIL drc  +76.8     0        +10.1      0         1      7,836      54,064
+R4    d7a32c3   1.6:1, clean checkout   sign-off, PASS      +77.3     0        +0.6       0         0      7,760      53,266
 ====  ========  ======================  ==================  ========  =======  =========  ========  =====  =========  ======
 
 S1 and P1 ran on RTL that had not landed yet, so they name no commit; S1's row gives its N = 16 figures.
 From R1 on, WNS, TNS and hold are the sign-off command's, with extracted parasitics and the built clock
 tree, and DRC counts markers beyond a stock block's. Hold in P2 is the worst neighbour hop at FF with parasitics estimated from placement and an ideal clock.
+D1, C1 and E1 ran on R2's layout: D1's hold is the worst SRAM hold at FF with the check derate, C1's row
+gives sign-off's figures that the flow was compared against, and E1's figures are the open extractor's
+reading after the ECO. F1 ran only the faults check, and Q1 only the timing and goals checks of sign-off
+on the layout of the working tree at dba860e. Q1's hold is the functional one at FF. R3's hold is the
+worst over both modes.
 
 Records
 -------
@@ -27,6 +40,13 @@ Records
 - First whole sign-off run (``r1_signoff.rst``): R1, and the configuration and testbench fixes that
   followed it.
 - Sign-off from a clean checkout (``r2_signoff.rst``): R2, which gave SIGNOFF PASS.
+- Direction of the SRAM check derate (``d1_check_derate.rst``): D1.
+- Correlation of the flow with sign-off (``c1_correlation.rst``): C1, and the comparison on R4.
+- Design faults of the review (``f1_faults.rst``): F1.
+- The post-route ECO stage (``e1_eco.rst``): E1.
+- The floorplan on the exact 1.6:1 outline (``p3_outline.rst``): P3.
+- First sign-off on the 1.6:1 outline (``r3_signoff.rst``): R3, which failed on one DRC marker.
+- Sign-off of release 1.0 (``r4_signoff.rst``): R4, which gave SIGNOFF PASS, and the release run.
 
-``signoff.csv`` holds the main figures of R1, written by the sign-off command's ``--record``. Later
+``signoff.csv`` holds the main figures of R4, written by the sign-off command's ``--record``. Later
 runs are held to them within 2%.
