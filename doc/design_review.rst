@@ -2,8 +2,9 @@ Design review
 =============
 
 The architecture was reviewed against the requirements by working concrete cases through it. Findings R1
-to R11 come from the review of the first architecture and S1 to S4 from the review of the revised one. The
-specification carries every fix. Bench runs are named by their plusarg.
+to R11 come from the review of the first architecture and S1 to S4 from the review of the revised one. T1 to
+T3 come from reading the layout and records of run R2 against the specification. The specification carries
+every fix. Bench runs are named by their plusarg, and faults by their name in the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -116,3 +117,25 @@ specification carries every fix. Bench runs are named by their plusarg.
      - Addressed cost bus, with column 0 a fixed delay after row 0's costs
      - ``+test=smoke``, ``+test=edges`` (bound checked on every pair, single-strip pairs from idle
        included), ``+test=workload``
+   * - T1
+     - The outline of R2 was 204.768 by 129.6 um, 1.58:1. The floorplan script took the width from the area
+       after snapping the height, which gave up the aspect ratio that the chip top tiles
+     - high
+     - The height is taken on the row grid and the width is 1.6 times it, always a whole number of sites.
+       The frozen outline is 207.36 by 129.6 um at 53.3%
+     - floorplan check (aspect ratio within 0.1%, frozen outline, rejects a 1.58:1 DEF), sign-off goal
+       ``die_area_um2``, runs P3 and R4
+   * - T2
+     - The SRAMs' delays carried a 10% derate for their typical-only views but their setup and hold check
+       times did not, so R2's hold of +2.7 ps at FF at a boundary bank's write data had none of that margin
+     - medium
+     - A 10% check derate on the SRAMs in both modes, early for hold and late for setup
+     - run D1 (direction of the derate), runs E1, R3 and R4 (repaired and closed at SS and FF)
+   * - T3
+     - The own per-PE report read PE 7's delete loop at +65.5 ps where sign-off read +52.9 ps. The report
+       timed ideal clocks, and the flow's extraction read 5 to 9% more capacitance than sign-off's
+     - medium
+     - The report propagates the clocks, routed stages are extracted by the open extractor with sign-off's
+       rules and cut resistances, and the flow reads parasitics ahead of the constraints
+     - run C1 (before and after on R2), ``make correlation`` in run R4 (ten worst setup and hold
+       endpoints within 5 ps)
