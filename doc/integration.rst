@@ -1,8 +1,8 @@
 Integration of phmm_engine
 ==========================
 
-``phmm_engine`` is a flat hard macro of 204.768 by 129.6 um (1.58:1) in ASAP7, with its origin at the
-lower left corner and no symmetry. A chip top arrays 32 copies, each fed by the dispatch fabric on its west
+``phmm_engine`` is a flat hard macro of 207.36 by 129.6 um (1.6:1) in ASAP7, with its origin at the lower
+left corner and no symmetry. A chip top arrays 32 copies, each fed by the dispatch fabric on its west
 side and by the end of the clock spine at its northeast corner. The ports, packets and registers are
 defined in the interface document (Interface of phmm_engine), and the function in the specification.
 
@@ -10,8 +10,9 @@ Views
 -----
 
 ``make views`` builds the hand-off views from the routed database into ``build/views/``. None of them is
-committed, and every one is rebuilt from the repository. The views of the signed-off layout come from run
-R2 (commit e682905), whose sign-off ended in SIGNOFF PASS.
+committed, and every one is rebuilt from the repository. The views of release 1.0 come from run R4
+(commit d7a32c3), whose sign-off ended in SIGNOFF PASS. ``make view-check`` reads them back as the chip top
+will (see "Views checked at a top" below).
 
 .. list-table::
    :header-rows: 1
@@ -29,14 +30,23 @@ R2 (commit e682905), whose sign-off ended in SIGNOFF PASS.
    * - ``phmm_engine.v``
      - final netlist, scan chains stitched
    * - ``phmm_engine.slow.spef``, ``phmm_engine.fast.spef``
-     - extracted parasitics
-   * - ``phmm_engine.sdc``
-     - the functional constraints of the block
+     - extracted parasitics, the same file at both corners, since ASAP7 has one set of extraction rules
+   * - ``phmm_engine.func.sdc`` (also as ``phmm_engine.sdc``)
+     - the functional constraints as the timer holds them after the clock tree
+   * - ``phmm_engine.shift.sdc``
+     - the scan shift constraints in the same form, with ``scan_en`` left free so that both arms of every
+       scan mux and clock gate are timed
 
 Each timing model is written in a session with its one corner loaded, from a copy of the functional
-constraints without ``set_driving_cell``. With both corners in one session, the fast model takes the slow
-clock-to-output, which would hide hold misses at the top. Because the block is flat, no timing across a
-hierarchy inside it has to be closed.
+constraints without ``set_driving_cell``, so that the FF model carries only FF figures. The two SDC views
+name no library, source no file and hold no absolute path, and read at either corner. Because the block is
+flat, no timing across a hierarchy inside it has to be closed.
+
+The timing models include the block's 5% derate in their setup and hold arcs but not in their
+clock-to-output arcs, so the top must set ``set_timing_derate -early 0.95 -late 1.05`` as the block does.
+Without it, paths out of the block read about 21 ps (SS) and 12 ps (FF) optimistic. On the AXI4-Lite
+ports the block's own timing takes reconvergence credit from its internal reference register, which the
+models cannot carry, so the models are pessimistic there by about 27 ps at SS and 16 ps at FF.
 
 Pins
 ----
@@ -65,21 +75,27 @@ Signals use M1 to M7 only. M8 and M9 carry the block's power mesh, and the top c
 Clocks and resets
 -----------------
 
-``clk`` is the 800 MHz core clock. The block's clock tree reaches every register and SRAM clock pin
-between 279 and 329 ps after the ``clk`` pin at SS (160 to 202 ps at FF), and the registers of the divided
-clock at 299 to 300 ps, against limits of 350 and 420 ps, with 49 ps of skew against 80 (run R2). The top must balance its spine to the block's pin, taking the insertion delay from the
-timing models.
+``clk`` is the 800 MHz core clock, and the chip's clock spine must deliver it to the ``clk`` pin at the
+northeast corner. The block's own tree then spends 276 to 326 ps at SS (161 to 199 ps at FF) to every
+register and SRAM clock pin, against a limit of 350 ps, and reaches the divided clock's registers at 297 to
+299 ps at SS (178 to 180 ps at FF), against 420 ps. Skew over every sink is 49.5 ps at SS and 37.9 ps at
+FF, against 80 ps (run R4, the project's clock-tree check), and 44.6 ps in sign-off. The top balances its spine to the block's pin and takes
+the insertion delay from the timing models, whose clock arcs carry it.
 
 ``axil_clk_phase`` must toggle on every ``clk`` cycle and be high in the cycle before each rising edge of
-the divided clock. The block divides ``clk`` by two with a clock gate and uses the phase only to align
-that gate, so all 32 copies run their register files in phase with the dispatcher. The AXI4-Lite port is
-timed against the divided clock with 1,250 ps of outside delay in each direction, and the dispatcher must
-drive and sample it on the divided clock's rising edges.
+the divided clock. It is timed like a stream input, 500 ps before the clock at most and 0 ps after it at
+least. The block divides ``clk`` by two with a clock gate and uses the phase only to align that gate, so
+all 32 copies run their register files in phase with the dispatcher. The AXI4-Lite port is timed against
+the divided clock with 1,250 ps of outside delay in each direction, and the dispatcher must drive and
+sample it on the divided clock's rising edges.
 
 ``rst_n`` and ``s_axil_aresetn`` are asynchronous at the pins, active low, and must each be held for at
 least four cycles of their clock. Each passes a two-flop synchronizer in its own domain, so the port's
 ready and valid outputs fall on the second or third edge after the pin. At power-on both resets are
-asserted together, which also clears the cost table's valid bit and the loader's in-packet flag.
+asserted together, which also clears the cost table's valid bit and the loader's in-packet flag. In
+functional timing each reset has a 1,250 ps bound to its synchronizer and no hold check. In scan shift
+the top must hold both resets steady, and ``rst_n`` then has a hold check of its own, met by 0.6 ps at FF
+in the block alone (run R4), so the top must not drive it early relative to ``clk``.
 
 Port budgets
 ------------
@@ -106,10 +122,21 @@ driving each input and 5 fF on each output.
 Power
 -----
 
-The block draws from its M9 VDD and VSS straps. The 3% static IR-drop limit covers the whole supply path,
-so the block's own drop and the top's drop to the block's pins add. The block's own drop, fed over all its
-M9 straps, is 0.93% (6.5 mV) at 54.9 mW on the workload (run R2, an estimate because the SRAM power is the
-specification's figure), so the top must keep its own share to 2.07%.
+The block draws from ten VDD and ten VSS straps on M9, which run across the whole block, and the top
+connects its grid to them. The 3% static IR-drop limit covers the whole supply path, so the block's own
+drop and the top's drop to the block's pins add. The block's own drop, fed over all its M9 straps, is
+0.97% (6.8 mV) on VDD and 0.89% on VSS at 54.9 mW on the workload (run R4, an estimate because the SRAM power is the specification's
+figure), so the top must keep its own share to 2.03%.
+
+Placement at the top
+--------------------
+
+The LEF blocks M1 to M9 over the whole die, and the block needs no halo of its own: its rows stop one row
+inside the north and south edges, and every row has its taps. Copies can abut on their north, south and east
+edges as far as the block is concerned. The west edge carries 272 pins on M4 and the south edge 17 on M5,
+so the top must leave its own routing channel in front of each. Each copy's origin should lie on a
+multiple of 0.432 um in x and 2.16 um in y, as the outline does, so that its M4 and M5 pins stay on the
+top's tracks.
 
 Scan
 ----
@@ -120,12 +147,24 @@ divided clock equals ``clk`` while shifting. ASAP7's scan flops have only an inv
 inverts the data of every flop that follows an odd number of inversions. The scan shift simulation in
 ``checks/`` traces each chain and reports its inversion.
 
+Views checked at a top
+----------------------
+
+``make view-check`` loads the LEF and each timing model into a top with one instance of the block. In run
+R4 the LEF matched the frozen outline, every one of the 292 ports was a LEF pin on its edge and layer (272
+west on M4, 17 south on M5, 3 at the northeast corner on M5), and the timing models and LEF agreed on every
+pin. In each model ``clk`` clocks setup and hold arcs on 175 inputs and clock-to-output arcs on 81 outputs.
+A path through ``s_axis_tdata[0]``, ``m_score_data[0]``, ``s_axil_wdata[0]`` and ``s_axil_rdata[0]``
+timed at the top agreed with the block's own flat timing within 1.2 ps at SS and 0.9 ps at FF, and the FF
+model's hold and clock-to-output figures were its own.
+
 Margins to watch
 ----------------
 
-Hold at FF has 2.7 ps to spare beyond the 8 ps hold uncertainty, at the write data of a boundary SRAM
-(run R2). The sign-off command's notes on closing ASAP7 designs ("closing", section "asap7, at 20,000 cells and
-more") report hold inside a block 4 to 6 ps worse in flat timing at a top than in the block alone, so the
-top should time the block flat, with the block's netlist and SPEF, before it relies on the timing models
-for hold. The SRAMs' timing views are typical only and carry a 10% derate each way, so every
-path through them is an estimate.
+Hold at FF has 3.0 ps to spare beyond the 8 ps hold uncertainty in the functional mode and 0.6 ps in
+scan shift (run R4). The sign-off command's notes on closing ASAP7 designs (section "asap7, at 20,000 cells
+and more") report hold inside a block 4 to 6 ps worse in flat timing at a top than in the block alone, so
+the top should time the block flat, with the block's netlist and SPEF, before it relies on the timing
+models for hold. The SRAMs' timing views are typical only, so the constraints derate their delays by 10%
+each way and lengthen their setup and hold check times by 10%, and every path through them, the SRAM
+power and the IR drop are estimates.
