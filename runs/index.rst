@@ -21,6 +21,7 @@ P3    e54bc5c   1.6:1 outline           placement           +56.2     0        -
 Q1    dba860e   1.6:1, open extractor   sign-off, timing    +76.7     0        +4.5       0         -      -          53,266
 R3    6636862   1.6:1, clean checkout   sign-off, FAIL drc  +76.8     0        +10.1      0         1      7,836      54,064
 R4    d7a32c3   1.6:1, clean checkout   sign-off, PASS      +77.3     0        +0.6       0         0      7,760      53,266
+RL1   d7a32c3   R4's build, --release   release, PASS       +77.3     0        +0.6       0         0      7,760      53,266
 ====  ========  ======================  ==================  ========  =======  =========  ========  =====  =========  ======
 
 S1 and P1 ran on RTL that had not landed yet, so they name no commit; S1's row gives its N = 16 figures.
@@ -46,7 +47,7 @@ Records
 - The post-route ECO stage (``e1_eco.rst``): E1.
 - The floorplan on the exact 1.6:1 outline (``p3_outline.rst``): P3.
 - First sign-off on the 1.6:1 outline (``r3_signoff.rst``): R3, which failed on one DRC marker.
-- Sign-off of release 1.0 (``r4_signoff.rst``): R4, which gave SIGNOFF PASS, and the release run.
+- Sign-off of release 1.0 (``r4_signoff.rst``): R4, which gave SIGNOFF PASS, and the release run RL1.
 
 ``signoff.csv`` holds the main figures of R4, written by the sign-off command's ``--record``. Later
 runs are held to them within 2%.

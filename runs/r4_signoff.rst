@@ -43,6 +43,18 @@ R2's hold is without the SRAM check derate, and R4's with it. The worst hold at 
 is now a scan input (``u_pe_array.bus_mismatch[1][6]/SI`` from ``scan_in[5]``), and the SRAM write data
 follow at +3.8 ps.
 
+The per-PE table of the delete loops, with every PE at both corners, is the timing report "Delete-loop
+timing of the PEs", written by ``make pe-table`` in this run. Its worst PEs:
+
+========  ==  ======  ==================
+Check     PE  Slack   Startpoint
+========  ==  ======  ==================
+Setup SS  6   +84.9   ``delete_q[0]``
+Hold SS   6   +56.5   ``match_go_q[13]``
+Setup FF  11  +589.4  ``active_tge[0]``
+Hold FF   6   +19.2   ``match_go_q[13]``
+========  ==  ======  ==================
+
 Own checks on R4's layout:
 
 - scan shift through all eight chains of 1,157 or 1,158 flops, and the four-state power-up on the RTL and
@@ -57,6 +69,21 @@ Own checks on R4's layout:
   timing, and its self-test on six damaged copies of the views: pass;
 - floorplan check on the final DEF (aspect ratio 1.6000:1, frozen outline, utilization 53.3%) and every
   own check's self-test: pass.
+
+Release run
+-----------
+
+After R4, run RL1 was ``signoff run signoff/phmm_engine.toml --release -j 8`` in the same checkout on R4's build,
+with the ``runs/signoff.csv`` that R4 had just written. It holds the release bars, so nothing may be open
+or pending. It ended with ``SIGNOFF PASS phmm_engine: 30 passed``, with frozen, antenna, rebuilt and levels
+not applicable, and the record check now compared R4's figures and passed (16 of 16 items). Release 1.0 is
+marked on these two runs.
+
+.. code-block:: text
+
+   PASS  faults       7 of 7 items passed, 214 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS phmm_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Thin points, none of which misses a limit:
 
