@@ -3,8 +3,9 @@ Design review
 
 The architecture was reviewed against the requirements by working concrete cases through it. Findings R1
 to R11 come from the review of the first architecture and S1 to S4 from the review of the revised one. T1 to
-T3 come from reading the layout and records of run R2 against the specification. The specification carries
-every fix. Bench runs are named by their plusarg, and faults by their name in the sign-off configuration.
+T3 come from reading the layout and records of run R2 against the specification. U1 to U8 come from the
+review of release 1.1's change (UNDERFLOW_COUNT), given the requirements, the 1.1 specification and the
+change, before its RTL was written. The specification carries every fix, the 1.1 ones in the ECO's patch. Bench runs are named by their plusarg, and faults by their name in the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +140,55 @@ every fix. Bench runs are named by their plusarg, and faults by their name in th
        rules and cut resistances, and the flow reads parasitics ahead of the constraints
      - run C1 (before and after on R2), ``make correlation`` in run R4 (ten worst setup and hold
        endpoints within 5 ps)
+   * - U1
+     - Two underflow words at ``clk`` edges H and H + 1 with a clear whose later handshake is at
+       ``axil_clk`` edge H leave the counter at 2, where the interface's row said every counter reads 1
+       after a clear in the cycle of an increment
+     - medium
+     - The interface states once which events a counter read returns and which a clear removes, by
+       ``clk`` edge against the handshake, and the row follows that rule
+     - ``+test=underflow`` (words at H - 1 and H, and at H and H + 1)
+   * - U2
+     - The 1.0 testbench checks 0x01C as unmapped, so it fails on the 1.1 RTL
+     - medium
+     - The ECO's testbench patch checks 0x01C as a counter and 0x020 as the first unmapped address
+     - ``+test=registers`` on the 1.1 copy
+   * - U3
+     - A malformed pair and an underflow pair leave back to back on a blocked port, and the counters
+       cannot say which of the two 0xFFFF words was the underflow
+     - medium
+     - The interface says that the counter gives totals and that a word is attributed only by a read
+       before the next 0xFFFF word. Marking each word would change the port, which the ECO must not
+     - interface text only
+   * - U4
+     - ERROR_COUNT counts an error when it is found, so a malformed pair whose word a core reset drops
+       still counts, where the change said ERROR_COUNT counts the word
+     - low
+     - The interface says when ERROR_COUNT counts and that UNDERFLOW_COUNT never counts such a word
+     - ``+test=underflow``, fault ``u1_error_underflow``
+   * - U5
+     - A pair with D0 or a cost of all ones scores 0xFFFF without any loss of range, so the stated cause of
+       an underflow word was not its condition
+     - low
+     - The interface defines an underflow word by its score and the validity of its pair, and names the
+       causes
+     - ``+test=underflow`` (both kinds of pair)
+   * - U6
+     - The 1.0 vectors hold one underflow word, so no new row of the interface was exercised
+     - medium
+     - A generated case of true underflows (R = H = 1,024), short all-ones pairs, malformed pairs and
+       pairs without a valid table, with the clear race, back-to-back words and a blocked port
+     - ``+test=underflow``, faults ``u1_error_underflow`` and ``u2_spare_mark``
+   * - U7
+     - 39 new flops would leave the integration notes' chain lengths wrong, and the change said nothing
+       of their scan
+     - medium
+     - The ECO stitches every new flop into the eight chains, which then hold 1,162 flops each, and the
+       1.1 integration notes say so
+     - scan shift simulation on the ECO netlist
+   * - U8
+     - The interface's list of counted core events left out the underflow word, and two new rows repeated
+       rules given for every counter
+     - low
+     - The list names it and the repeated rows are folded into the general ones
+     - interface text only
