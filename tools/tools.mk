@@ -41,6 +41,9 @@ eq_prove = TOP=$(TOP) RTL_FILES="$(3)" THREADS=$(THREADS) HINTS=$(4) \
   REF_LIBS="$(SYNTH_LIBS) $(REFERENCE_LIBS) $(MACRO_LIBS)" EQ_LIBS="$(EQ_LIBS)" \
   tools/eqcheck/run.sh $(1) $(2)
 
+# two netlists compared register by register; the list names the registers that differ
+eq_compare = TOP=$(TOP) EQ_LIBS="$(EQ_LIBS)" THREADS=$(THREADS) tools/eqcheck/compare_netlists.sh $(1) $(2) $(3) $(4)
+
 # simulation of the testbench, one run for each plusargs entry; the kit's model serves the clock gate
 SIM_TOOL := poppy
 SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
