@@ -1,0 +1,141 @@
+diff -ruN a/doc/integration.rst b/doc/integration.rst
+--- a/doc/integration.rst
++++ b/doc/integration.rst
+@@ -141,7 +141,7 @@
+ Scan
+ ----
+ 
+-Full scan runs in eight chains of 1,157 or 1,158 flops from ``scan_in[k]`` to ``scan_out[k]``, shifted at
++Full scan runs in eight chains of 1,162 flops from ``scan_in[k]`` to ``scan_out[k]``, shifted at
+ 100 MHz with ``scan_en`` high. ``scan_en`` also opens every clock gate, the divider's included, so the
+ divided clock equals ``clk`` while shifting. ASAP7's scan flops have only an inverted output, so a chain
+ inverts the data of every flop that follows an odd number of inversions. The scan shift simulation in
+diff -ruN a/doc/interface.rst b/doc/interface.rst
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -329,6 +329,13 @@
+    * - [15:0]
+      - Score S, or 0xFFFF for a malformed pair or a pair scored without a valid table
+ 
++A word of a well-formed pair scored with a valid table is an underflow word when its score S is 0xFFFF,
++the code for probability zero. Such a pair gets it when every term of its score saturates at all ones,
++because its paths are too unlikely for the format or because a cost or D0 of all ones makes them
++impossible. UNDERFLOW_COUNT counts these words, so the host can tell how many of its 0xFFFF words were
++underflows. The score word itself carries no mark, so a single word can be attributed only by reading the
++counter before the next 0xFFFF word is transferred.
++
+ Register file
+ -------------
+ 
+@@ -371,6 +378,10 @@
+      - RESET_COUNT
+      - RO, write clears
+      - Core resets seen, one per assertion of ``rst_n`` that begins outside an AXI4-Lite reset
++   * - 0x01C
++     - UNDERFLOW_COUNT
++     - RO, write clears
++     - Underflow words transferred on the score port
+ 
+ Every register resets to zero except ID and CONFIG, and table_valid and busy, which reflect the core.
+ The counters are 32 bits wide and saturate at all ones.
+@@ -382,7 +393,11 @@
+ and after a core reset inside a packet until the beat with TLAST has passed.
+ 
+ ERROR_COUNT adds the errors of the loader (malformed packets) and of the sequencer (pairs scored without
+-a valid table), and counts both when they fall in one cycle. RESET_COUNT does not count a core reset that
++a valid table), and counts both when they fall in one cycle. UNDERFLOW_COUNT counts a score word only if
++its pair was well formed and scored with a valid table and its score is 0xFFFF, and never counts the word
++of a malformed pair or of a pair scored without a valid table. Such a pair is counted in ERROR_COUNT when
++the loader or the sequencer finds it, as before, whether or not its word is transferred later. An
++underflow word is counted by PAIR_COUNT as well. RESET_COUNT does not count a core reset that
+ begins while the register file is in reset, so it reads zero after power-on, whichever reset pin is
+ released last.
+ 
+@@ -404,20 +419,24 @@
+    * - Write to an unmapped address
+      - SLVERR, ignored
+ 
+-An address is mapped only if it equals one of the seven offsets, so an unaligned address such as 0x009
+-is unmapped.
++An address is mapped only if it equals one of the eight offsets 0x000 to 0x01C, so an unaligned address
++such as 0x009, and every address from 0x020 up, is unmapped.
+ 
+ One write and one read can be outstanding. A write needs its address and its data, which can arrive in
+ either order or together, and the response follows both. The slave takes no new write address or data
+ until the previous write response has been transferred, and no new read address until the previous read
+-data has been transferred. Each core event (a score word transferred, an error) is counted exactly once
+-although the register file samples on every second ``clk`` edge.
++data has been transferred. Each core event (a score word transferred, an underflow word transferred, an
++error) is counted exactly once although the register file samples on every second ``clk`` edge.
+ 
+ A read samples its register at the second ``axil_clk`` edge after its address handshake (the value held
+ just before that edge), and ``s_axil_rvalid`` rises at that edge. A write takes effect at the second
+ ``axil_clk`` edge after the later of its address and data handshakes, and ``s_axil_bvalid`` rises at
+ that edge.
+ 
++Measured in core events, a counter read whose address handshake is at ``axil_clk`` edge H returns every
++event of a ``clk`` edge before H and none of H or later. A counter clear whose later handshake is at H
++removes every event of a ``clk`` edge before H and keeps every event of H or later.
++
+ Memories
+ --------
+ 
+@@ -486,15 +505,19 @@
+      - ``s_axis_tready`` falls and the packet stops where it is. It continues with its next beat when
+        ``enable`` is set again, and is not dropped. Pairs already loaded are scored
+    * - AXI4-Lite write and read of one register in one cycle
+-     - The read returns the value before the write
++     - The read returns the value before the write, UNDERFLOW_COUNT included
+    * - Counter cleared by a write in the cycle of an increment
+-     - The counter reads 1 afterwards
++     - The clear applies first and the increment is kept, so the counter reads the events of ``clk``
++       edges from H on (see the read and clear rule above). Two underflow words at H and H + 1 leave
++       UNDERFLOW_COUNT at 2, and words at H - 1 and H leave it at 1
+    * - Counter at all ones and an increment
+-     - It stays at all ones
++     - It stays at all ones. This holds for UNDERFLOW_COUNT as for every counter
+    * - Error set by the core in the cycle of a W1C write
+      - The error bit stays set
+    * - Two core events in successive ``clk`` cycles
+      - Both are counted. The counter may step by 2 between two reads
++   * - Two underflow words transferred in successive ``clk`` cycles
++     - Both are counted by UNDERFLOW_COUNT and by PAIR_COUNT
+    * - Write address and write data in different cycles
+      - Either order. The write takes effect when both have arrived and the response follows
+    * - AXI4-Lite access during a core reset
+@@ -527,7 +550,8 @@
+      - Abandoned without score words and without errors. A score word not transferred before the reset
+        took effect is lost
+    * - Score word transferred at the edge at which the reset takes effect
+-     - Delivered. Whether PAIR_COUNT counts it is free
++     - Delivered. Whether PAIR_COUNT counts it is free. An underflow word there is counted by
++       UNDERFLOW_COUNT exactly when PAIR_COUNT counts it
+    * - Register file, table contents, table-valid, in-packet flag
+      - Kept. RESET_COUNT adds one for each assertion of ``rst_n``
+    * - First beat after the reset ends
+diff -ruN a/doc/specification.rst b/doc/specification.rst
+--- a/doc/specification.rst
++++ b/doc/specification.rst
+@@ -169,7 +169,9 @@
+ A pair starts only when its packet is wholly loaded and an entry of the score output is reserved for it, so
+ a blocked score port stops the array and never overwrites a score. The output has two entries, and two pairs
+ can hold reservations at once. A malformed pair, or a pair whose table-valid sample is clear, takes an entry
+-too and gives 0xFFFF without running the array. Strips never overlap. A strip starts when the previous
++too and gives 0xFFFF without running the array. The accumulator marks each word whose pair ran the array
++and summed to 0xFFFF as an underflow word, and the mark travels with the word through both output entries
++to the transfer. Strips never overlap. A strip starts when the previous
+ strip's last boundary write has completed and its own costs are at the PEs. While a pair runs, the loader
+ fills the other read buffer and haplotype slot.
+ 
+@@ -265,8 +267,9 @@
+ clocks its own reset synchronizer at power-on.
+ 
+ The two clocks are synchronous. Paths between them are timed and have no synchronizer. Core events that
+-the register file counts are one-cycle pulses in ``clk``, and the transfer into the ``axil_clk`` domain
+-counts each pulse exactly once. This relies on ``axil_clk_phase`` toggling every cycle.
++the register file counts are one-cycle pulses in ``clk`` (a score word transferred, an underflow word
++transferred, a loader error, a sequencer error), and the transfer into the ``axil_clk`` domain counts each
++pulse exactly once. This relies on ``axil_clk_phase`` toggling every cycle.
+ 
+ Every clock gate is the RVT cell ``ICGx2_ASAP7_75t_R`` inside the ``clock_gate`` wrapper, the one RVT
+ cell in the design, because the platform ships a simulation model for it. Besides the divider's gate, each
