@@ -2,6 +2,7 @@ include tools/tools.mk
 -include flow/layout.mk
 include checks/checks.mk
 include checks/views.mk
+include flow/eco.mk
 
 TOP := phmm_engine
 DESIGN := designs/$(TOP).json
@@ -87,10 +88,14 @@ SPEF_SS = $(VIEWS_DIR)/phmm_engine.slow.spef
 SPEF_FF = $(VIEWS_DIR)/phmm_engine.fast.spef
 PARASITICS_ORIGIN = extracted from the final layout by the open extractor with sign-off's rules and cut resistances
 RUN_NAME ?= local
+# the checks' self-tests run once, on release 1.0's layout
+SIGNOFF_SELFTESTS ?= view-check-selftest checks-selftest
 
+# release 1.0, then the eco of release 1.1 on its final database
 signoff: signoff-layout views
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory signoff-checks
+	$(MAKE) --no-print-directory eco-signoff
 
 signoff-checks: $(FINAL_DEF) $(FINAL_NETLIST)
 	@status=0; \
@@ -105,13 +110,12 @@ signoff-checks: $(FINAL_DEF) $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory correlation CHECK_DEF=$(FINAL_DEF) CHECK_SPEF_SS=$(SPEF_SS) CHECK_SPEF_FF=$(SPEF_FF) \
 	  CORRELATION_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory view-check || status=1; \
-	$(MAKE) --no-print-directory view-check-selftest || status=1; \
 	$(FLOORPLAN_CHECK) --floorplan $(FLOORPLAN_DEF) $(FINAL_DEF) || status=1; \
-	$(MAKE) --no-print-directory checks-selftest || status=1; \
+	for selftest in $(SIGNOFF_SELFTESTS); do $(MAKE) --no-print-directory $$selftest || status=1; done; \
 	exit $$status
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := model function mutants synth place early eq floorplan selftest
+CI_STEPS := model function mutants eco-function eco-mutants synth place early eq floorplan selftest
 
 ci:
 	@passed=0; failed=0; \
@@ -131,6 +135,13 @@ ci-function:
 
 ci-mutants:
 	$(SIGNOFF_RUN) --only mutants --out build/ci/mutants
+
+# the same checks of release 1.1's patched copy, under the eco's configuration
+ci-eco-function: eco-source
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench,coverage --out build/ci/eco_function
+
+ci-eco-mutants: eco-source
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --only mutants --out build/ci/eco_mutants
 
 ci-synth: synth
 
