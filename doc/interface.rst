@@ -375,6 +375,12 @@ has no protection signals.
 Every register resets to zero except ID and CONFIG, and table_valid and busy, which reflect the core.
 The counters are 32 bits wide and saturate at all ones.
 
+Release 1.1 differs from this document in the register file alone. It adds UNDERFLOW_COUNT at 0x01C, which
+counts score words of well-formed pairs scored with a valid table whose score is 0xFFFF, so that 0x01C is
+mapped. It also states when a counter read or clear takes each event, by ``clk`` edge. The ports and every
+other register are unchanged. The 1.1 interface is this document with ``eco/eco1/doc.patch`` applied
+(``make eco-source`` writes it to ``build/eco1/src/doc``).
+
 busy is a register on ``clk``. It is high while the loader holds or drops a packet, a pair is queued or
 has cost lookups left, or a score entry is reserved for a word not yet transferred. It rises at the first
 ``clk`` edge after the first beat of a packet is transferred and stays high without a gap up to the edge

@@ -27,7 +27,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Register file
  -------------
  
-@@ -371,6 +378,10 @@
+@@ -371,16 +378,14 @@
       - RESET_COUNT
       - RO, write clears
       - Core resets seen, one per assertion of ``rst_n`` that begins outside an AXI4-Lite reset
@@ -38,7 +38,17 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Every register resets to zero except ID and CONFIG, and table_valid and busy, which reflect the core.
  The counters are 32 bits wide and saturate at all ones.
-@@ -382,7 +393,11 @@
+ 
+-Release 1.1 differs from this document in the register file alone. It adds UNDERFLOW_COUNT at 0x01C, which
+-counts score words of well-formed pairs scored with a valid table whose score is 0xFFFF, so that 0x01C is
+-mapped. It also states when a counter read or clear takes each event, by ``clk`` edge. The ports and every
+-other register are unchanged. The 1.1 interface is this document with ``eco/eco1/doc.patch`` applied
+-(``make eco-source`` writes it to ``build/eco1/src/doc``).
+-
+ busy is a register on ``clk``. It is high while the loader holds or drops a packet, a pair is queued or
+ has cost lookups left, or a score entry is reserved for a word not yet transferred. It rises at the first
+ ``clk`` edge after the first beat of a packet is transferred and stays high without a gap up to the edge
+@@ -388,7 +393,11 @@
  and after a core reset inside a packet until the beat with TLAST has passed.
  
  ERROR_COUNT adds the errors of the loader (malformed packets) and of the sequencer (pairs scored without
@@ -51,7 +61,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  begins while the register file is in reset, so it reads zero after power-on, whichever reset pin is
  released last.
  
-@@ -404,20 +419,24 @@
+@@ -410,20 +419,24 @@
     * - Write to an unmapped address
       - SLVERR, ignored
  
@@ -80,7 +90,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Memories
  --------
  
-@@ -486,15 +505,19 @@
+@@ -492,15 +505,19 @@
       - ``s_axis_tready`` falls and the packet stops where it is. It continues with its next beat when
         ``enable`` is set again, and is not dropped. Pairs already loaded are scored
     * - AXI4-Lite write and read of one register in one cycle
@@ -103,7 +113,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - Write address and write data in different cycles
       - Either order. The write takes effect when both have arrived and the response follows
     * - AXI4-Lite access during a core reset
-@@ -527,7 +550,8 @@
+@@ -533,7 +550,8 @@
       - Abandoned without score words and without errors. A score word not transferred before the reset
         took effect is lost
     * - Score word transferred at the edge at which the reset takes effect
@@ -139,3 +149,16 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  Every clock gate is the RVT cell ``ICGx2_ASAP7_75t_R`` inside the ``clock_gate`` wrapper, the one RVT
  cell in the design, because the platform ships a simulation model for it. Besides the divider's gate, each
+@@ -454,12 +457,3 @@
+ flow takes the frozen outline from its settings (``frozen_outline``) and no longer sizes it from the
+ netlist. After the freeze, an RTL change needs a reason from a report, a review or a failing test, and the
+ reason is recorded in the run records.
+-
+-Release 1.1
+------------
+-
+-Release 1.1 is release 1.0 with one register added, UNDERFLOW_COUNT, made as a functional ECO on the
+-routed release 1.0 database. The accumulator marks each word whose pair ran the array and summed to all
+-ones, and the register file counts marked words as it counts PAIR_COUNT. The ports, the outline, the
+-macros and the power grid are unchanged. The 1.1 specification is this document with
+-``eco/eco1/doc.patch`` applied, and the ECO flow is described in the integration notes.
