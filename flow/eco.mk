@@ -106,6 +106,17 @@ eco_make = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEWS_DIR=$
 
 eco-layout: $(ECO_LAYOUT_DIR)/8_route.odb
 	@$(eco_make) signoff-layout views $(ECO_LAYOUT_DIR)/phmm_engine_10_final.png
+	@$(MAKE) --no-print-directory $(ECO_PICTURE)
+
+# the cells that the eco added and removed, over those it kept
+ECO_PICTURE := $(ECO_LAYOUT_DIR)/phmm_engine_$(ECO_NAME)_changes.png
+
+$(ECO_PICTURE): $(FINAL_DEF) $(ECO_LAYOUT_DIR)/phmm_engine.final.def flow/lib/eco_picture.py
+	@echo "eco picture $@"
+	@$(STREAM_PYTHON) flow/lib/eco_picture.py --start $(FINAL_DEF) --final $(ECO_LAYOUT_DIR)/phmm_engine.final.def \
+	  --lef $(STREAM_LEFS) --out $@ > $(ECO_LAYOUT_DIR)/logs/picture_changes.log 2>&1 \
+	  || { cat $(ECO_LAYOUT_DIR)/logs/picture_changes.log; exit 1; }
+	@cat $(ECO_LAYOUT_DIR)/logs/picture_changes.log
 
 eco-signoff: eco-layout
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
