@@ -115,7 +115,7 @@ signoff-checks: $(FINAL_DEF) $(FINAL_NETLIST)
 	exit $$status
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := model function mutants eco-function eco-mutants synth place early eq floorplan selftest
+CI_STEPS := model function mutants synth place early eq floorplan selftest
 
 ci:
 	@passed=0; failed=0; \
@@ -130,17 +130,23 @@ ci:
 ci-model:
 	python3 -m unittest discover -s model
 
-ci-function:
+# release 1.0 and release 1.1's patched copy, under their own configurations, side by side
+ci-function: eco-source
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function-1.0 ci-function-1.1
+
+ci-mutants: eco-source
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-mutants-1.0 ci-mutants-1.1
+
+ci-function-1.0:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage --out build/ci/function
 
-ci-mutants:
-	$(SIGNOFF_RUN) --only mutants --out build/ci/mutants
-
-# the same checks of release 1.1's patched copy, under the eco's configuration
-ci-eco-function: eco-source
+ci-function-1.1:
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench,coverage --out build/ci/eco_function
 
-ci-eco-mutants: eco-source
+ci-mutants-1.0:
+	$(SIGNOFF_RUN) --only mutants --out build/ci/mutants
+
+ci-mutants-1.1:
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --only mutants --out build/ci/eco_mutants
 
 ci-synth: synth
@@ -160,5 +166,6 @@ ci-selftest: checks-selftest
 clean: clean-layout
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BENCH_DIR) build/ci
 
-.PHONY: synth sizing eq bench mutants early signoff signoff-checks ci clean $(addprefix ci-,$(CI_STEPS))
+.PHONY: synth sizing eq bench mutants early signoff signoff-checks ci clean $(addprefix ci-,$(CI_STEPS)) \
+  ci-function-1.0 ci-function-1.1 ci-mutants-1.0 ci-mutants-1.1
 .DELETE_ON_ERROR:
