@@ -101,7 +101,7 @@ $(ECO_LAYOUT_DIR)/8_route.odb: $(ECO_LAYOUT_DIR)/8_route.inputs
 # the rest runs release 1.0's stages and view rules in the eco's folders
 eco_make = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
   LAYOUT_NETLIST=$(ECO_NETLIST) DESIGN=$(ECO_DESIGN) CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
-  CHECKS_DIR=$(ECO_DIR)/checks PE_TABLE_DOC=$(ECO_DIR)/reports/timing_pe.rst FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
+  CHECKS_DIR=$(ECO_DIR)/checks PE_TABLE_DOC=$(ECO_LAYOUT_DIR)/reports/timing_pe.rst FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
   SIGNOFF_SELFTESTS= -o $(ECO_LAYOUT_DIR)/8_route.inputs
 
 eco-layout: $(ECO_LAYOUT_DIR)/8_route.odb
@@ -120,6 +120,11 @@ $(ECO_PICTURE): $(FINAL_DEF) $(ECO_LAYOUT_DIR)/phmm_engine.final.def flow/lib/ec
 
 eco-signoff: eco-layout
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
+	@$(MAKE) --no-print-directory eco-checks
+
+# the own checks on the eco's layout, against the sign-off run in ECO_SIGNOFF_OUT; the per-PE
+# table of release 1.1 goes beside the layout's reports
+eco-checks:
 	@$(eco_make) signoff-checks RUN_NAME="$(RUN_NAME)"
 
 eco-release: eco-layout
@@ -132,6 +137,6 @@ eco-bench: $(ECO_SRC)/.patched
 clean-eco:
 	rm -rf $(ECO_DIR) $(ECO_SIGNOFF_OUT)
 
-.PHONY: eco-source eco-synth eco-plan eco-layout eco-signoff eco-release eco-bench clean-eco
+.PHONY: eco-source eco-synth eco-plan eco-layout eco-signoff eco-checks eco-release eco-bench clean-eco
 
 .DEFAULT_GOAL := $(eco_default_goal)
