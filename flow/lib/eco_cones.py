@@ -341,7 +341,6 @@ def write_netlist(path, layout, cells, new_cells, connections, scan_enable, cloc
     for name, master, outputs in new_cells.values():
         for pin in outputs:
             nets.add(f'{name}_{pin}')
-    ties = 0
     for name, pin, source in connections:
         kind = source[0]
         if kind == 'const':
@@ -357,7 +356,6 @@ def write_netlist(path, layout, cells, new_cells, connections, scan_enable, cloc
                 instances[source[1]][1][source[2]] = net
                 nets.add(net)
         instances[name][1][pin] = net
-        ties += kind == 'const'
     for register, peers in clock_peers.items():
         pins = instances[register][1]
         pins['CLK'] = layout.netlist.instances[peers[0]][1]['CLK']

@@ -143,7 +143,7 @@ proc port_load_net {name} {
 }
 
 set tie_count 0
-proc source_net {source reader} {
+proc source_net {source} {
   lassign $source kind first second
   switch $kind {
     new {
@@ -162,7 +162,6 @@ proc source_net {source reader} {
       [$tie findITerm [expr {$first ? "H" : "L"}]] connect $net
       dict set ::new_insts [$tie getName] $tie
       dict set ::new_handles $tie [$tie getName]
-      lappend ::tie_readers [$tie getName] $reader
       return $net
     }
   }
@@ -170,7 +169,6 @@ proc source_net {source reader} {
 }
 
 # inputs of the new cells, and the data inputs of the changed registers
-set tie_readers {}
 set old_data_nets {}
 foreach connection $eco_connections {
   lassign $connection name pin source
@@ -180,7 +178,7 @@ foreach connection $eco_connections {
     set inst [find_inst $name]
   }
   set iterm [$inst findITerm $pin]
-  set net [source_net $source $name]
+  set net [source_net $source]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     $iterm disconnect
