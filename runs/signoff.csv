@@ -13,3 +13,17 @@ phmm_engine,setup_slack_ns,0.077328
 phmm_engine,synth_cells,44657
 phmm_engine,timed_endpoints,38694
 phmm_engine,wire_length_um,310205
+phmm_engine_eco1,bench_bound_pct,91.4
+phmm_engine_eco1,cell_area_um2,7793.97
+phmm_engine_eco1,core_area_um2,26761.9
+phmm_engine_eco1,die_area_um2,26873.9
+phmm_engine_eco1,excepted_endpoints,4
+phmm_engine_eco1,exceptions,4
+phmm_engine_eco1,hold_slack_ns,0.000382
+phmm_engine_eco1,max_delays_ns,1.25
+phmm_engine_eco1,period_ns,1.25
+phmm_engine_eco1,power_mw,54.9606
+phmm_engine_eco1,setup_slack_ns,0.077327
+phmm_engine_eco1,synth_cells,44524
+phmm_engine_eco1,timed_endpoints,38850
+phmm_engine_eco1,wire_length_um,314713
