@@ -158,6 +158,28 @@ A path through ``s_axis_tdata[0]``, ``m_score_data[0]``, ``s_axil_wdata[0]`` and
 timed at the top agreed with the block's own flat timing within 1.2 ps at SS and 0.9 ps at FF, and the FF
 model's hold and clock-to-output figures were its own.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one register, UNDERFLOW_COUNT at offset 0x01C, and changes nothing else that the chip
+top sees: the ports, pins, outline, macros, power grid and port budgets are those of release 1.0, and the
+frozen check of run R6 holds them equal to release 1.0's final layout. The top takes these from 1.1:
+
+- the views of ``build/eco1/views/``, written by ``make eco-layout`` from the ECO's routed database in the
+  same form and under the same names as 1.0's. The GDS, netlist, SPEF and timing models change. The LEF
+  and the shift SDC are those of 1.0 byte for byte, and the functional SDC differs only in the reference
+  register of the AXI4-Lite budgets (``pair_count_q[12]`` in place of ``rdata_q[0]``), which the
+  constraints pick by clock arrival.
+- the register map of the 1.1 interface, in which 0x01C is mapped and answers OKAY. Software that relies
+  on the SLVERR of release 1.0 at 0x01C, for example to tell the releases apart, reads the counter
+  instead.
+- eight scan chains of 1,162 flops each, where release 1.0 had 1,157 or 1,158. The 39 new flops are
+  stitched into the chains, so the test patterns of the top must be generated again from the 1.1 netlist.
+
+Hold at FF has 3.8 ps beyond the uncertainty in the functional mode and 0.4 ps in scan shift in 1.1 (run
+R6), against 3.0 ps and 0.6 ps in 1.0 (next section). The shift margin fell because the new flops moved
+the mean clock arrival at the port registers from which the reset input's budget counts.
+
 Margins to watch
 ----------------
 

@@ -22,6 +22,13 @@ Q1    dba860e   1.6:1, open extractor   sign-off, timing    +76.7     0        +
 R3    6636862   1.6:1, clean checkout   sign-off, FAIL drc  +76.8     0        +10.1      0         1      7,836      54,064
 R4    d7a32c3   1.6:1, clean checkout   sign-off, PASS      +77.3     0        +0.6       0         0      7,760      53,266
 RL1   d7a32c3   R4's build, --release   release, PASS       +77.3     0        +0.6       0         0      7,760      53,266
+B1    (tree)    1.1 copy, bench         bench, coverage     -         -        -          -         -      -          -
+E2    (tree)    1.1 ECO, first pass     ECO, whole repair   +76.3     0        -20.0      -         0      -          54,310
+E3    (tree)    1.1 ECO                 sign-off, no bench  +77.3     0        +0.4       0         0      7,794      53,546
+R5    d11aa56   1.0 and 1.1 ECO, clean  1.1 FAIL gatesim    +77.3     0        +0.4       0         0      7,794      53,546
+R6    2677744   1.0 and 1.1 ECO, clean  sign-off, PASS      +77.3     0        +0.4       0         0      7,794      53,546
+R6b   ae13291   R6's build, own checks  own checks, pass    +77.3     0        +0.4       0         0      7,794      53,546
+RL2   2677744   R6's build, 1.1         release, PASS       +77.3     0        +0.4       0         0      7,794      53,546
 ====  ========  ======================  ==================  ========  =======  =========  ========  =====  =========  ======
 
 S1 and P1 ran on RTL that had not landed yet, so they name no commit; S1's row gives its N = 16 figures.
@@ -32,6 +39,12 @@ gives sign-off's figures that the flow was compared against, and E1's figures ar
 reading after the ECO. F1 ran only the faults check, and Q1 only the timing and goals checks of sign-off
 on the layout of the working tree at dba860e. Q1's hold is the functional one at FF. R3's hold is the
 worst over both modes.
+From B1 on, the rows are those of release 1.1. B1 ran the sign-off command's design, bench, coverage and
+mutants checks on the patched copy before it landed in 8a3f24a. E2 and E3 ran the ECO stages on the
+rebuilt release 1.0 layout in the working tree: E2's hold is the worst before its post-route repair and
+its cells are those after it, and E3 ran every sign-off check but those of the bench. The figures of R5,
+R6, R6b and RL2 are the ECO configuration's; release 1.0's in R5 and R6 equal R4's. R6's own checks on
+the ECO's layout stopped at the per-PE table, and R6b ran them again after the fix.
 
 Records
 -------
@@ -48,6 +61,11 @@ Records
 - The floorplan on the exact 1.6:1 outline (``p3_outline.rst``): P3.
 - First sign-off on the 1.6:1 outline (``r3_signoff.rst``): R3, which failed on one DRC marker.
 - Sign-off of release 1.0 (``r4_signoff.rst``): R4, which gave SIGNOFF PASS, and the release run RL1.
+- The functional ECO of release 1.1 (``e3_functional_eco.rst``): its plan, E2 and E3, and the bounds of
+  its sign-off goals.
+- Sign-off of release 1.1 (``r6_signoff.rst``): R5, which failed on gate simulation, R6, which gave
+  SIGNOFF PASS for both configurations, R6b, the ECO's own checks after the per-PE table's fix, and the
+  release run RL2.
 
-``signoff.csv`` holds the main figures of R4, written by the sign-off command's ``--record``. Later
-runs are held to them within 2%.
+``signoff.csv`` holds the main figures of both configurations from R6, written by the sign-off
+command's ``--record`` (those of release 1.0 equal R4's). Later runs are held to them within 2%.

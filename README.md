@@ -62,10 +62,82 @@ Known limits of the sign-off, none of which is a missed target:
 - The timing models' clock-to-output arcs do not carry the block's 5% derate, so the top must apply it,
   as the integration notes say.
 
+## Release 1.1
+
+Release 1.1 adds one register to release 1.0, UNDERFLOW_COUNT at offset 0x01C. It counts the score
+words whose pair was well formed and scored with a valid table and whose score is 0xFFFF, so the host can
+tell how many of its all-ones scores were underflows rather than errors. Nothing else that the chip top sees
+changes: the ports, pins, outline, macros and power grid are release 1.0's. The change was reviewed before
+its RTL was written (rows U1 to U8 of `doc/design_review.rst`).
+
+It is made as a functional ECO on release 1.0's final database. `rtl/` and the other released sources stay
+as released; the 1.1 RTL, testbench, model, vectors and documents are the patches of `eco/eco1`, which
+`make eco-source` applies to a copy in `build/eco1/src`. The ECO stage synthesizes that copy, proves its
+plan of the changed cones against the released final netlist, adds the new cones to the routed database,
+removes the gates left without a load, places only new cells with every released cell locked, clocks the
+new flops from their neighbours' clock leaves, stitches them into the eight scan chains and routes only
+the touched nets (`runs/e3_functional_eco.rst`). `make signoff` builds and signs off release 1.0 and then
+the ECO, under `signoff/phmm_engine_eco1.toml`, which includes the same locked limits and freezes the
+ports, pins, pin order, outline, placement and clock tree against release 1.0's final layout.
+
+![Cells that the ECO added and removed](doc/images/phmm_engine_eco1_changes.png)
+
+The picture, drawn by `make eco-layout` from run R6, shows the cells that the ECO added in red, the flops it
+added in orange and the cells it removed in blue, over the cells it kept in grey. Almost all sit in the
+register file beside the west pins.
+
+Run R6, `make signoff` in a clean checkout of commit 2677744, ended with `SIGNOFF PASS phmm_engine: 29
+passed` and `SIGNOFF PASS phmm_engine_eco1: 30 passed`. Every one of the project's own checks passed on
+release 1.0's layout, and on the ECO's layout all but the per-PE table, whose output folder no clean build
+made, so `make` ended with an error. After the fix (commit ae13291), run R6b, `make eco-checks` on R6's
+build, passed every own check on the ECO's layout and exited 0 (`runs/r6_signoff.rst`). The release run RL2
+of the ECO configuration, `signoff run signoff/phmm_engine_eco1.toml --release` on R6's build, ended with
+`SIGNOFF PASS phmm_engine_eco1: 31 passed`, with antenna, rebuilt and levels not applicable and the record
+check passing against R6's figures. `signoff/pending` is empty. The figures of release 1.0 above are
+unchanged.
+
+| Target | Limit | Release 1.1 | Run, commit |
+| --- | --- | --- | --- |
+| Outline, pins, macros, power grid | as release 1.0 | unchanged (frozen check: ports, pins, pin order, outline) | R6, 2677744 |
+| Released cells | none moved | 0 moved, 0 resized, 110 removed (gates left without a load) | R6, 2677744 |
+| Cells added | at most 449, from the patched synthesis | 390 (337 gates and 39 flops of the new cones, 10 repair and 4 hold buffers) | R6, 2677744 |
+| Nets rerouted | at most 898 | 803 | R6, 2677744 |
+| Equivalence | the final netlist equals the patched RTL's synthesis | proved | R6, 2677744 |
+| Core clock, setup at SS | 1.25 ns | +77.3 ps | R6, 2677744 |
+| Hold at SS and FF | met | +26.6 ps at SS and +3.8 ps at FF functional, +0.4 ps at FF in scan shift (`rst_n` into its synchronizer) | R6, 2677744 |
+| Delete loop of every PE | met, no exception | worst setup +84.8 ps at SS (PE 6), worst hold +19.1 ps at FF (PE 6) | R6b on R6's layout, 2677744 |
+| Clock insertion delay | 350 ps (clk), 420 ps (axil_clk) | 276 to 326 ps (clk) and 300 to 305 ps (axil_clk) at SS | R6, 2677744 |
+| Clock skew | 80 ps | 44.6 ps in sign-off | R6, 2677744 |
+| Cycle bound | at most 100% | 91.4% on the workload run | R6, 2677744 |
+| Placed cells | about 50,000 | 53,546 | R6, 2677744 |
+| SLVT share | at most 28% | 1.49% (800 cells) | R6, 2677744 |
+| Static IR drop | 3% a rail | 0.97% on VDD (estimate) | R6, 2677744 |
+| Power on the workload | - | 55.0 mW (54.9 mW in release 1.0), estimate | R6, 2677744 |
+| Scan | 8 chains | 8 chains of 1,162 flops, each shifts its pattern through | R6, 2677744 |
+| DRC, LVS | as release 1.0 | 0 markers beyond a stock block's, LVS clean | R6, 2677744 |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% of lines, 99.8% of branches; 30 of 30, 20 of 20 | R6, 2677744 |
+| Faults of the change | each caught | 2 of 2 (`u1_error_underflow`, `u2_spare_mark`) | R6, 2677744 |
+
+`make eco-layout` writes the hand-off views of release 1.1 from the ECO's routed database to
+`build/eco1/views/`, in the form and under the names of release 1.0's (`doc/integration.rst`, section
+"Release 1.1"). The per-PE table of release 1.1 is `doc/timing_pe_1_1.rst`, a copy of the one that run R6b wrote to
+`build/eco1/layout/reports/timing_pe.rst`.
+
+Open or thin in release 1.1, beside the limits of release 1.0 above:
+
+- Hold at FF in scan shift has 0.4 ps beyond the 8 ps uncertainty (0.6 ps in release 1.0), because the new
+  flops moved the mean clock arrival from which the reset input's budget counts.
+- The saturation of UNDERFLOW_COUNT is not simulated, because it takes 2^32 - 1 underflow words. The mutant
+  draw held no mutant in the new counter logic, so the two faults of the change are the evidence there.
+- Release 1.0's testbench counts the divided clock's edges from the first cycle at power-on, before the
+  divider has locked. Its gate simulations passed from their random starts, but the 1.1 netlists failed
+  from one (run R5). The 1.1 bench counts from the fifth cycle, and release 1.0's bench keeps the
+  weakness.
+
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's unit tests, the sign-off command's lock,
-design, bench, coverage and mutants checks, synthesis, the layout flow through placement, the early
+design, bench, coverage and mutants checks of both configurations (release 1.0 and the 1.1 copy), synthesis, the layout flow through placement, the early
 constraint and tap check on the placed DEF, equivalence of the placed netlist with the RTL, the
 floorplan check and the own checks' selftests, and ends with a line that counts the steps. `.ci/run`
 calls it. `make signoff` runs outside CI.
@@ -83,9 +155,14 @@ calls it. `make signoff` runs outside CI.
 | `make view-check` | the views read back at a top with one instance of the block |
 | `make pe-table` | the per-PE delete-loop table, `doc/timing_pe.rst` |
 | `make correlation` | the flow's slack against a sign-off run's on the worst endpoints |
-| `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the own checks |
+| `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the own checks, for release 1.0 and then the ECO of release 1.1 |
+| `make eco-source` | the 1.1 copy of the sources, with the patches of `eco/eco1`, in `build/eco1/src/` |
+| `make eco-bench` | all twelve testbench runs of release 1.1 in the simulator |
+| `make eco-layout` | the ECO of release 1.1 on release 1.0's final database, its views and pictures, into `build/eco1/` |
+| `make eco-signoff` | the sign-off command and the own checks on the ECO's layout |
 
-`make signoff RUN_NAME=R4 SIGNOFF_FLAGS=--record THREADS=8` is the form that made run R4.
+`make signoff RUN_NAME=R6 SIGNOFF_FLAGS=--record THREADS=8` is the form that made run R6 (run R4 for release
+1.0 alone).
 
 The project needs the machine's `signoff` command (version 1.6 or later), which is its sign-off, and the
 synthesis, simulation, layout and equivalence tools named in `tools/README.rst`, together with OpenROAD,
@@ -95,7 +172,7 @@ Verilator, KLayout, make and Python 3. The ASAP7 platform is read from `$FLOW_HO
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification, interface, design review table, integration notes, per-PE timing report |
+| `doc/` | specification, interface, design review table, integration notes, per-PE timing reports of 1.0 and 1.1 |
 | `model/` | bit-exact reference model, vector generator, unit tests |
 | `rtl/` | SystemVerilog, one module per file, and the SRAM models |
 | `tb/` | the top-level testbench, the power-up and scan shift benches |
@@ -103,6 +180,8 @@ Verilator, KLayout, make and Python 3. The ASAP7 platform is read from `$FLOW_HO
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | layout scripts and their make rules |
 | `checks/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `designs/` | design descriptions of release 1.0 and of the 1.1 copy |
+| `signoff/` | sign-off configurations of release 1.0 and of the 1.1 ECO, locked limits, open items |
+| `eco/` | release 1.1 as patches on the released sources, and the faults of the change |
 | `runs/` | run table and run records |
 | `tools/` | tool commands, synthesis script, equivalence job, versions |
