@@ -29,6 +29,7 @@ R5    d11aa56   1.0 and 1.1 ECO, clean  1.1 FAIL gatesim    +77.3     0        +
 R6    2677744   1.0 and 1.1 ECO, clean  sign-off, PASS      +77.3     0        +0.4       0         0      7,794      53,546
 R6b   ae13291   R6's build, own checks  own checks, pass    +77.3     0        +0.4       0         0      7,794      53,546
 RL2   2677744   R6's build, 1.1         release, PASS       +77.3     0        +0.4       0         0      7,794      53,546
+R7    0b5cd6d   1.0 and 1.1 ECO, clean  sign-off, PASS      +77.3     0        +0.4       0         0      7,794      53,546
 ====  ========  ======================  ==================  ========  =======  =========  ========  =====  =========  ======
 
 S1 and P1 ran on RTL that had not landed yet, so they name no commit; S1's row gives its N = 16 figures.

@@ -123,3 +123,12 @@ nothing may be open or pending, and it compared the record this time:
    SIGNOFF PASS phmm_engine_eco1: 31 passed; not applicable: antenna, rebuilt, levels
 
 Release 1.1 is marked on R6, R6b and RL2.
+
+R7
+--
+
+R7 was ``make signoff RUN_NAME=R7 THREADS=8`` in a clean checkout of the code of release 1.1 (commit
+23ab27f, with R6's ``runs/signoff.csv`` of 0b5cd6d), without ``--record``, so the record check compared
+both configurations with R6's figures. It ended with ``SIGNOFF PASS phmm_engine: 30 passed`` and
+``SIGNOFF PASS phmm_engine_eco1: 31 passed``, every own check passed on both layouts, and ``make`` exited
+0. Its figures equal R6's.

@@ -93,7 +93,9 @@ made, so `make` ended with an error. After the fix (commit ae13291), run R6b, `m
 build, passed every own check on the ECO's layout and exited 0 (`runs/r6_signoff.rst`). The release run RL2
 of the ECO configuration, `signoff run signoff/phmm_engine_eco1.toml --release` on R6's build, ended with
 `SIGNOFF PASS phmm_engine_eco1: 31 passed`, with antenna, rebuilt and levels not applicable and the record
-check passing against R6's figures. `signoff/pending` is empty. The figures of release 1.0 above are
+check passing against R6's figures. Run R7, `make signoff` in a clean checkout of the release's code with
+R6's record, ended with SIGNOFF PASS for both configurations and every own check passing, and `make`
+exited 0. `signoff/pending` is empty. The figures of release 1.0 above are
 unchanged.
 
 | Target | Limit | Release 1.1 | Run, commit |
