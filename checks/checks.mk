@@ -134,6 +134,13 @@ pe-timing:
 	@mkdir -p $(TIMING_DIR)
 	@$(call layout_session,$(CHECK_DEF),$(CHECK_SDC),$(CHECK_CORNER),$(TIMING_DIR)/pe_$(CHECK_CORNER),,checks/pe_timing.tcl)
 
+# worst path of each class (delete loop, hop, srams, ports, register file, clock-gate enables, resets),
+# setup at SS or hold at FF, for planning closure
+path-classes:
+	@$(call need,$(CHECK_DEF))
+	@mkdir -p $(TIMING_DIR)
+	@$(call layout_session,$(CHECK_DEF),$(CHECK_SDC),$(CHECK_CORNER),$(TIMING_DIR)/classes_$(CHECK_CORNER),,checks/path_classes.tcl)
+
 pe-timing-selftest:
 	@$(call need,$(CHECK_DEF))
 	@mkdir -p $(TIMING_DIR)/selftest
@@ -216,7 +223,7 @@ clock-tree-selftest:
 	@$(call expect,skew .* is over 1 ps,$(TIMING_DIR)/selftest/clock_tight.rpt,the skew went unseen)
 	@echo "clock tree selftest: pass"
 
-.PHONY: checks checks-selftest scan-shift scan-shift-selftest power-up power-up-netlist power-up-selftest \
+.PHONY: path-classes checks checks-selftest scan-shift scan-shift-selftest power-up power-up-netlist power-up-selftest \
   vt-share vt-share-selftest pe-timing pe-timing-selftest pe-table correlation correlation-selftest clock-tree clock-tree-selftest
 
 .DEFAULT_GOAL := $(checks_default_goal)

@@ -234,6 +234,20 @@ def prepare(arguments):
         "with no absolute path, no source line and no corner's library" % (clocks["func"][1], clocks["shift"][1])
     with open(os.path.join(out, "sdc.items"), "w") as handle:
         handle.write(f"{'FAIL' if problems else 'pass'} sdc: {text}\n")
+
+    # a grade that stands in for another: its clock and its LEF against the other's
+    lines = []
+    if arguments.period:
+        found = clocks.get("func")
+        passed = found is not None and abs(found[1] - arguments.period) < 0.05
+        lines.append(f"{'pass' if passed else 'FAIL'} period: the functional SDC clocks "
+                     f"{found[0] + ' at ' + format(found[1], 'g') + ' ps' if found else 'nothing'}, "
+                     f"expected {arguments.period:g} ps")
+    if arguments.reference:
+        passed, text = compare_lef(os.path.join(views, f"{DESIGN}.lef"), os.path.join(arguments.reference, f"{DESIGN}.lef"))
+        lines.append(f"{'pass' if passed else 'FAIL'} reference_lef: {text}")
+    with open(os.path.join(out, "reference.items"), "w") as handle:
+        handle.write("".join(line + "\n" for line in lines))
     print(f"prepared {out}: {len(bits)} port bits, block timed with {os.path.basename(block_sdc)}")
     return 0
 
@@ -377,6 +391,53 @@ def damage(arguments):
     return 0
 
 
+# outline and signal pins of a LEF view: {pin: (direction, use, shapes)} and the SIZE line
+def lef_pins(path):
+    with open(path) as handle:
+        text = handle.read()
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
+    pins = {}
+    for match in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        body = match.group(2)
+        direction = re.search(r"DIRECTION\s+(\w+)", body)
+        use = re.search(r"USE\s+(\w+)", body)
+        if use and use.group(1) in ("POWER", "GROUND"):
+            continue
+        shapes, layer = [], None
+        for line in body.splitlines():
+            found = re.match(r"\s*LAYER\s+(\S+)", line)
+            if found:
+                layer = found.group(1)
+            found = re.match(r"\s*RECT\s+(.*?)\s*;", line)
+            if found:
+                shapes.append((layer, tuple(round(float(value), 4) for value in found.group(1).split())))
+        pins[match.group(1)] = (direction.group(1) if direction else None, sorted(shapes))
+    return (size.groups() if size else None), pins
+
+
+# the LEF of views against that of the views it must stand in for
+def compare_lef(path, reference):
+    for file in (path, reference):
+        if not os.path.isfile(file):
+            return False, f"{file} is missing"
+    size, pins = lef_pins(path)
+    reference_size, reference_pins = lef_pins(reference)
+    if not pins or not reference_pins or size is None:
+        return False, "no outline or no signal pin read"
+    problems = []
+    if size != reference_size:
+        problems.append(f"outline {size} against {reference_size}")
+    missing = sorted(set(reference_pins) - set(pins))
+    extra = sorted(set(pins) - set(reference_pins))
+    moved = sorted(name for name in set(pins) & set(reference_pins) if pins[name] != reference_pins[name])
+    for label, names in (("missing", missing), ("extra", extra), ("changed", moved)):
+        if names:
+            problems.append(f"{len(names)} pins {label} ({', '.join(names[:3])})")
+    if problems:
+        return False, "; ".join(problems) + f", against {reference}"
+    return True, f"outline {size[0]} by {size[1]} um and all {len(pins)} signal pins equal to {reference}"
+
+
 ORDER = ["outline", "pins", "supply", "names_slow", "names_fast", "arcs_slow", "arcs_fast", "sdc_read_slow",
          "sdc_read_fast", "timing_slow", "timing_fast", "corners", "sdc"]
 
@@ -418,6 +479,8 @@ def main():
     first.add_argument("--signoff", required=True, help="the sign-off configuration")
     first.add_argument("--platform", required=True)
     first.add_argument("--outline", default="", help="expected outline 'W H' in um, in place of frozen_outline")
+    first.add_argument("--period", type=float, default=0.0, help="expected clk period of the functional SDC, in ps")
+    first.add_argument("--reference", default="", help="views whose LEF outline and pins these must equal")
     last = commands.add_parser("report")
     last.add_argument("--views", required=True)
     last.add_argument("--out", required=True)
