@@ -3,6 +3,9 @@ include tools/tools.mk
 include checks/checks.mk
 include checks/views.mk
 include flow/eco.mk
+include flow/grade.mk
+include checks/unit.mk
+include checks/spares.mk
 
 TOP := phmm_engine
 DESIGN := designs/$(TOP).json
@@ -43,10 +46,11 @@ $(SYNTH_DIR)/sizing/%/summary.rpt: $(DESIGN) $(SYNTH_RTL) $(FUNC_SDC) tools/synt
 NETLIST ?= $(SYNTH_NETLIST)
 EQ_DIR := build/eq
 EQ_NAME ?= $(basename $(notdir $(NETLIST)))
+EQ_HINTS ?= $(SYNTH_DIR)/stages
 
 eq: $(NETLIST)
 	@echo "equivalence of $(NETLIST) with the RTL in $(EQ_DIR)/$(EQ_NAME)"
-	@$(call eq_prove,$(EQ_DIR)/$(EQ_NAME),$(NETLIST),$(SYNTH_RTL),$(SYNTH_DIR)/stages)
+	@$(call eq_prove,$(EQ_DIR)/$(EQ_NAME),$(NETLIST),$(SYNTH_RTL),$(EQ_HINTS))
 
 # testbench, every run of the design description
 BENCH_DIR ?= build/bench
@@ -91,11 +95,13 @@ RUN_NAME ?= local
 # the checks' self-tests run once, on release 1.0's layout
 SIGNOFF_SELFTESTS ?= view-check-selftest checks-selftest
 
-# release 1.0, then the eco of release 1.1 on its final database
+# release 1.0, the eco of release 1.1 on its final database, and the 937.5 MHz grade of release 1.2
 signoff: signoff-layout views
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory signoff-checks
 	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory grade-signoff
+	$(MAKE) --no-print-directory regfile-saturation regfile-saturation-selftest
 
 signoff-checks: $(FINAL_DEF) $(FINAL_NETLIST)
 	@status=0; \
@@ -115,7 +121,7 @@ signoff-checks: $(FINAL_DEF) $(FINAL_NETLIST)
 	exit $$status
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := model function mutants synth place early eq floorplan selftest
+CI_STEPS := model function mutants synth place early eq floorplan selftest unit grade
 
 ci:
 	@passed=0; failed=0; \
@@ -130,9 +136,10 @@ ci:
 ci-model:
 	python3 -m unittest discover -s model
 
-# release 1.0 and release 1.1's patched copy, under their own configurations, side by side
+# release 1.0, release 1.1's patched copy and the grade of release 1.2, under their own
+# configurations, side by side; the grade has release 1.1's RTL, so its coverage and mutants are 1.1's
 ci-function: eco-source
-	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function-1.0 ci-function-1.1
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function-1.0 ci-function-1.1 ci-function-1.2
 
 ci-mutants: eco-source
 	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-mutants-1.0 ci-mutants-1.1
@@ -142,6 +149,9 @@ ci-function-1.0:
 
 ci-function-1.1:
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench,coverage --out build/ci/eco_function
+
+ci-function-1.2:
+	$(SIGNOFF) run $(GRADE_CONFIG) -j $(THREADS) --only lock,design,bench --out build/ci/grade_function
 
 ci-mutants-1.0:
 	$(SIGNOFF_RUN) --only mutants --out build/ci/mutants
@@ -163,9 +173,20 @@ ci-floorplan: floorplan-check floorplan-check-test
 
 ci-selftest: checks-selftest
 
+ci-unit: regfile-saturation regfile-saturation-selftest
+
+# the grade through placement on its own floorplan, its constraints on what that placed, the proof of the
+# placed netlist against its RTL, and the floorplan and scan targets
+ci-grade: grade-place
+	$(MAKE) --no-print-directory early CONFIG=$(GRADE_CONFIG) EARLY=$(GRADE_LAYOUT_DIR)/6_place.def \
+	  EARLY_OUT=build/ci/grade_early
+	$(MAKE) --no-print-directory eq DESIGN=$(GRADE_DESIGN) EQ_HINTS=$(GRADE_SYNTH_DIR)/stages \
+	  NETLIST=$(GRADE_LAYOUT_DIR)/6_place.v EQ_NAME=grade_placed
+	@$(grade_make) floorplan-check
+
 clean: clean-layout
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BENCH_DIR) build/ci
 
 .PHONY: synth sizing eq bench mutants early signoff signoff-checks ci clean $(addprefix ci-,$(CI_STEPS)) \
-  ci-function-1.0 ci-function-1.1 ci-mutants-1.0 ci-mutants-1.1
+  ci-function-1.0 ci-function-1.1 ci-function-1.2 ci-mutants-1.0 ci-mutants-1.1
 .DELETE_ON_ERROR:

@@ -7,7 +7,11 @@ LAYOUT_SDC ?= constraints/phmm_engine.func.sdc
 LAYOUT_SHIFT_SDC ?= constraints/phmm_engine.shift.sdc
 LAYOUT_THREADS ?= 8
 LAYOUT_SCRIPTS := flow/phmm_engine
-LAYOUT_COMMON := $(LAYOUT_SCRIPTS)/setup.tcl flow/lib/design.tcl flow/lib/checks.tcl flow/lib/scan.tcl $(LAYOUT_SDC)
+# a grade's own settings, read after the common ones
+LAYOUT_SETTINGS ?=
+LAYOUT_SETTINGS_FILES ?=
+LAYOUT_COMMON := $(LAYOUT_SCRIPTS)/setup.tcl flow/lib/design.tcl flow/lib/checks.tcl flow/lib/scan.tcl $(LAYOUT_SDC) \
+  $(LAYOUT_SETTINGS) $(LAYOUT_SETTINGS_FILES)
 
 FLOORPLAN_DEF := $(LAYOUT_DIR)/1_floorplan.def
 PLACED_DEF := $(LAYOUT_DIR)/6_place.def
@@ -24,7 +28,8 @@ VIEWS_DIR := build/views
 CORNERS := slow fast
 
 layout_environment = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) SYNTH_NETLIST=$(abspath $(LAYOUT_NETLIST)) \
-  FUNC_SDC=$(abspath $(LAYOUT_SDC)) SHIFT_SDC=$(abspath $(LAYOUT_SHIFT_SDC)) LAYOUT_THREADS=$(LAYOUT_THREADS)
+  FUNC_SDC=$(abspath $(LAYOUT_SDC)) SHIFT_SDC=$(abspath $(LAYOUT_SHIFT_SDC)) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+  LAYOUT_SETTINGS=$(if $(LAYOUT_SETTINGS),$(abspath $(LAYOUT_SETTINGS)))
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/3_pdn.odb

@@ -5,9 +5,10 @@ set_routing_layers -signal $route_signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $route_signal_layers $global_route_adjustment
 
 proc missed_endpoints {delay} {
+  set floor [expr {$delay eq "min" ? $::eco_hold_floor : 0}]
   set pins {}
-  foreach end [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-    if {[get_property $end slack] < 0} {
+  foreach end [find_timing_paths -path_delay $delay -slack_max $floor -group_path_count 100000 -endpoint_path_count 1] {
+    if {[get_property $end slack] < $floor} {
       lappend pins [get_full_name [get_property $end endpoint]]
     }
   }

@@ -248,11 +248,20 @@ proc port_names {patterns} {
   }
   return $names
 }
-set_io_pin_constraint -pin_names [port_names $west_ports] -region left:0.5-$south_band_top
-set_io_pin_constraint -pin_names [port_names $south_ports] -region bottom:0.5-[expr {$turn_east - 0.5}]
-set_io_pin_constraint -pin_names [port_names $corner_ports] \
-  -region top:[expr {$die_width - $corner_pin_span}]-[expr {$die_width - 0.5}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {$pin_placement eq ""} {
+  set_io_pin_constraint -pin_names [port_names $west_ports] -region left:0.5-$south_band_top
+  set_io_pin_constraint -pin_names [port_names $south_ports] -region bottom:0.5-[expr {$turn_east - 0.5}]
+  set_io_pin_constraint -pin_names [port_names $corner_ports] \
+    -region top:[expr {$die_width - $corner_pin_span}]-[expr {$die_width - 0.5}]
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+} else {
+  source $pin_placement
+  foreach term [[block] getBTerms] {
+    foreach pin [$term getBPins] {
+      $pin setPlacementStatus PLACED
+    }
+  }
+}
 
 set utilization [expr {100 * ($cell_area + $macro_area) / ($die_width * $die_height)}]
 write_report 1_floorplan.rpt [join [list \

@@ -90,6 +90,9 @@ set south_ports {scan_*}
 set corner_ports {clk rst_n axil_clk_phase}
 set corner_pin_span 12.0
 
+# a grade that must fit another's pins places them from a table of place_pin commands
+set pin_placement ""
+
 # routing; M1 is left to the cells' own pins, and M8 and M9 to the power mesh
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -104,6 +107,15 @@ set ground_net VSS
 set place_density 0.62
 set repair_setup_margin 0
 
+# spare cells, none unless a grade asks for them
+set spare_kit {}
+set spare_flop {}
+set spare_flop_every 2
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_pitch 16.2
+set spare_units {}
+set spare_macro_clearance 1.0
+
 # scan
 set scan_chain_count 8
 set scan_enable_port scan_en
@@ -113,6 +125,12 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_buffer_cell BUFx2_ASAP7_75t_L
 set synchronizer_pattern {*reset_sync*}
 set scan_enable_max_fanout 64
+
+# a grade of the block may change these settings in a file of its own
+set settings_file [setting LAYOUT_SETTINGS ""]
+if {$settings_file ne ""} {
+  source $settings_file
+}
 
 foreach library {design checks scan} {
   source $flow_dir/lib/$library.tcl

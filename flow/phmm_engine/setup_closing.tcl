@@ -51,6 +51,9 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 # an end that the eco's repair leaves short of hold gets up to
 # eco_pin_buffer_depth buffers in front of its pin
 set eco_pin_buffer_depth 3
+
+# the routed stage counts an end as short of hold below this slack (ps)
+set eco_hold_floor 0
 set eco_hold_buffer BUFx2_ASAP7_75t_L
 
 # beside the srams the router can fail to reach a pin with its neighbours'
@@ -58,5 +61,9 @@ set eco_hold_buffer BUFx2_ASAP7_75t_L
 # leaves are taken off and routed again, up to eco_route_rounds routes in all
 set eco_reroute_reach 3.0
 set eco_route_rounds 4
+
+if {$settings_file ne ""} {
+  source $settings_file
+}
 
 source $flow_dir/lib/corners.tcl
