@@ -5,7 +5,8 @@ The architecture was reviewed against the requirements by working concrete cases
 to R11 come from the review of the first architecture and S1 to S4 from the review of the revised one. T1 to
 T3 come from reading the layout and records of run R2 against the specification. U1 to U8 come from the
 review of release 1.1's change (UNDERFLOW_COUNT), given the requirements, the 1.1 specification and the
-change, before its RTL was written. The specification carries every fix, the 1.1 ones in the ECO's patch. Bench runs are named by their plusarg, and faults by their name in the sign-off configuration.
+change, before its RTL was written. G1 to G5 come from the review of the plan of release 1.2 (the 937.5 MHz
+grade) and its locked limits, against the requirements and the landed design, before the grade was laid out. The specification carries every fix, the 1.1 ones in the ECO's patch. Bench runs are named by their plusarg, and faults by their name in the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +193,39 @@ change, before its RTL was written. The specification carries every fix, the 1.1
      - low
      - The list names it and the repeated rows are folded into the general ones
      - interface text only
+   * - G1
+     - The plan kept open items in ``signoff/pending`` but named ``tb/pending`` for a missed grade. With both
+       lists present the sign-off command stops every run
+     - high
+     - One list, ``signoff/pending``. The locked ``tb/pending`` holds the single row ``*`` and is not copied
+       into the project, so any row may stand in the project's list
+     - ``signoff lock`` on every configuration, and every sign-off run of release 1.2
+   * - G2
+     - The AXI4-Lite budgets stay 1,250 ps while ``axil_clk`` shrinks from 2.5 to 2.1332 ns, so those paths
+       lose 367 ps. The released constraints set those delays to the core period, which would give 1,066.6 ps
+     - high
+     - The grade's constraints give the AXI4-Lite budgets their own 1,250 ps, and the trial's path classes
+       include the register file and the AXI4-Lite ports
+     - path classes of trial T1 (``runs/g1_grade_trial.rst``), the slack and sdc checks of the grade
+   * - G3
+     - About 1% spare cells serve no function and spare flops would sit outside the scan chains, while the
+       requirements ask that every cell serve the function and for full scan
+     - medium
+     - Kept. The grade's specification names the spares as the only cells outside the function, and its
+       scan figures count the functional flops, every one of which stays in the eight chains. The kit has no
+       flop, because a tied clock pin leaves an unclocked register
+     - the spare-cell check and the scan shift simulation on the grade's layout
+   * - G4
+     - The ``cells`` setting is read by the command as a planned size with synthesis allowed 1.5 times it, so
+       100,000 lets 150,000 synthesized cells pass
+     - medium
+     - Not changed. The setting is twice the planned size, as for the 800 MHz grade, and the README compares
+       placed cells with about 50,000
+     - the README's targets table of the grade
+   * - G5
+     - CI would check only the grade's bench, so a broken floorplan or constraint of the new layout would
+       first show in the long ``make signoff``
+     - medium
+     - CI takes the grade as a level: its flow through placement, ``signoff run --early``, the equivalence
+       proof of the placed netlist and the floorplan and scan-target check
+     - ``make ci`` on a clean clone

@@ -79,7 +79,7 @@ except = [
 ]
 reason = "release 1.1 adds UNDERFLOW_COUNT as a functional eco: 110 gates of the released read-data and response cones lose every load and are removed, and 39 flops are added on existing clock leaves"
 
-# bounds from the patched copy's synthesis, derived in runs/u1_eco.rst: its cones
+# bounds from the patched copy's synthesis, derived in runs/e3_functional_eco.rst: its cones
 # carry 376 cells, and release 1.0 placed 1.193 cells for each synthesized one
 [[goal]]
 figure = "cells_added"
