@@ -190,3 +190,70 @@ the top should time the block flat, with the block's netlist and SPEF, before it
 models for hold. The SRAMs' timing views are typical only, so the constraints derate their delays by 10%
 each way and lengthen their setup and hold check times by 10%, and every path through them, the SRAM
 power and the IR drop are estimates.
+
+The 937.5 MHz grade
+-------------------
+
+Release 1.2 adds a second grade of the block, ``phmm_engine_g7500``, for a core clock of 937.5 MHz
+(``doc/grade_g7500.rst``). It has release 1.1's function and register map and is a drop-in for the
+800 MHz grade: its module name, ports, pins, pin order, pin layers and outline are the same, and the
+view check of run R8 found its LEF's outline and all 292 signal pins equal to release 1.1's. Cells,
+macros' clocks and wires are its own, so the netlist, GDS, SPEF and timing models must not be mixed with
+the 800 MHz grade's. ``make grade-layout`` writes its views to ``build/g7500/views/``, in the form and
+under the names of release 1.0's.
+
+The same as in the 800 MHz grade:
+
+- the outline (207.36 by 129.6 um), the 292 pins with their edges, layers and places, and the LEF,
+- the SRAMs, their places and the power grid with its ten VDD and ten VSS straps on M9,
+- the port budgets in time (500 ps in and 560 ps out on the stream and score ports, 1,250 ps on the
+  AXI4-Lite ports against ``axil_clk``, 2.5 ns on the scan ports), the 5% derate and the uncertainties,
+- eight scan chains of 1,162 flops each, as in release 1.1, and the shift constraints.
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 937.5 MHz grade (run R8)
+     - 800 MHz grade, release 1.1 (run R6)
+   * - ``clk``, ``axil_clk``
+     - 1,066.6 ps, 2,133.2 ps
+     - 1,250 ps, 2,500 ps
+   * - Reset inputs' max delay
+     - 1,066.6 ps
+     - 1,250 ps
+   * - Setup at SS, hold at FF (functional, shift)
+     - +47.5 ps, +7.9 ps and +8.0 ps
+     - +77.3 ps, +3.8 ps and +0.4 ps
+   * - ``clk`` insertion at SS, skew
+     - 267 to 333 ps, skew 58.3 ps in sign-off and 66.1 ps over every sink
+     - 276 to 326 ps, skew 44.6 ps in sign-off
+   * - Placed cells
+     - 56,844, of which 553 spare gates and 79 tie cells
+     - 53,546
+   * - Vt mix of the placed cells
+     - 97.5% LVT, 2.5% SLVT, 33 RVT clock gates
+     - 98.4% LVT, 1.5% SLVT
+   * - Power on the workload
+     - 64.8 mW, of which 43.8 mW the SRAMs at 937.5/800 of their specified figures
+     - 55.0 mW
+   * - Static IR drop, the block's own
+     - 1.14% on VDD, 1.05% on VSS
+     - 0.97% on VDD
+
+The top's own IR-drop share for the grade is therefore 1.86% of the 3% limit. The block's 5% derate
+belongs at the top for the clock-to-output arcs, as for the 800 MHz grade (section "Views" above).
+
+Spare cells
+~~~~~~~~~~~
+
+The grade carries 79 kits of spare gates for metal-only ECOs, each of INVx2, BUFx2, NAND2x1, NOR2x1,
+AOI21x1, OAI21x1 and AO22x1 (all LVT) with its inputs on the kit's own TIELOx1 and its outputs open. They
+are named ``spare_<kit>_<cell>`` (for example ``spare_12_nand2``), and the tie cells ``spare_<kit>_tie``
+on the net ``spare_<kit>_low``. The kits stand on a 16.2 um grid over the rows outside the macros, inside
+every PE and beside the macros, with one more amid the register file, the loader, the sequencer and the
+accumulator, so no functional cell lies more than 17.6 um from a spare gate (run R8). They take no part in
+the scan chains or the clock tree, and they hold no flop. An ECO reconnects a kit's pins from its tie
+net to the new logic, and must keep any unused input tied.
