@@ -27,3 +27,17 @@ phmm_engine_eco1,setup_slack_ns,0.077327
 phmm_engine_eco1,synth_cells,44524
 phmm_engine_eco1,timed_endpoints,38850
 phmm_engine_eco1,wire_length_um,314713
+phmm_engine_g7500,bench_bound_pct,91.4
+phmm_engine_g7500,cell_area_um2,8074.24
+phmm_engine_g7500,core_area_um2,26761.9
+phmm_engine_g7500,die_area_um2,26873.9
+phmm_engine_g7500,excepted_endpoints,4
+phmm_engine_g7500,exceptions,4
+phmm_engine_g7500,hold_slack_ns,0.00788
+phmm_engine_g7500,max_delays_ns,1.0666
+phmm_engine_g7500,period_ns,1.0666
+phmm_engine_g7500,power_mw,64.7715
+phmm_engine_g7500,setup_slack_ns,0.047499
+phmm_engine_g7500,synth_cells,46259
+phmm_engine_g7500,timed_endpoints,38850
+phmm_engine_g7500,wire_length_um,350037
