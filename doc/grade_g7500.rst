@@ -6,7 +6,7 @@ LPDDR5X-7500 memory system. Its function, its 16 PEs, its eight SRAMs, its cycle
 map are those of release 1.1, given by the 1.1 specification and interface (the copies that
 ``make eco-source`` writes). It is synthesized and laid out afresh against its own constraints, on the
 outline, pins and pin order of the 800 MHz grade, so that a chip top can take either grade in the same
-place. This document gives what differs from the 800 MHz grade and how the grade was closed.
+place.
 
 Clocks and port budgets
 -----------------------

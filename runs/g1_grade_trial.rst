@@ -89,5 +89,6 @@ The limit of the grade is therefore the PE array, with about 35 to 45 ps of setu
 and hold at FF, where T1 left 6.3 ps beyond the uncertainty (a scan input's SI pin, next to the stream
 input at 7.2 ps). The closure attempts are recorded in ``runs/g2_grade_closure.rst``.
 
-Not checked in the trial: the shift mode (the classes time the functional constraints only), and the
+T1 was taken on through routing as soon as its placement had finished, since a whole layout takes seven
+minutes, so its routed columns were at hand when this plan was written. Not checked in the trial: the shift mode (the classes time the functional constraints only), and the
 sign-off command's own reading. Both come from the sign-off runs.

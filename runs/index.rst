@@ -30,6 +30,15 @@ R6    2677744   1.0 and 1.1 ECO, clean  sign-off, PASS      +77.3     0        +
 R6b   ae13291   R6's build, own checks  own checks, pass    +77.3     0        +0.4       0         0      7,794      53,546
 RL2   2677744   R6's build, 1.1         release, PASS       +77.3     0        +0.4       0         0      7,794      53,546
 R7    0b5cd6d   1.0 and 1.1 ECO, clean  sign-off, PASS      +77.3     0        +0.4       0         0      7,794      53,546
+T0    (tree)    grade, 1.1 netlist      placement           +44.2     0        -          -         -      7,912      57,176
+T1    (tree)    grade, 1.0's flow       routed, flow        +34.2     0        +6.7       0         -      -          53,947
+T1b   (tree)    T1, SLVT in repair      placement           +49.3     0        -          -         -      7,272      50,960
+T2    (tree)    grade, hold margin 16   routed, flow        +49.2     0        +1.6       0         -      -          59,097
+T3    (tree)    grade, spares, floor    routed, ECO         +37.7     0        +10.1      0         -      -          56,006
+T4    (tree)    grade, spares spread    routed, flow        +47.3     0        +7.5       0         -      -          55,319
+G4    (tree)    T4's layout             sign-off, FAIL rec  +47.5     0        +7.9       0         0      8,074      56,844
+R8    2fb707e   1.0, 1.1 ECO, grade     sign-off, PASS      +47.5     0        +7.9       0         0      8,074      56,844
+RL3   c260673   R8's build, grade       release, PASS       +47.5     0        +7.9       0         0      8,074      56,844
 ====  ========  ======================  ==================  ========  =======  =========  ========  =====  =========  ======
 
 S1 and P1 ran on RTL that had not landed yet, so they name no commit; S1's row gives its N = 16 figures.
@@ -46,6 +55,12 @@ rebuilt release 1.0 layout in the working tree: E2's hold is the worst before it
 its cells are those after it, and E3 ran every sign-off check but those of the bench. The figures of R5,
 R6, R6b and RL2 are the ECO configuration's; release 1.0's in R5 and R6 equal R4's. R6's own checks on
 the ECO's layout stopped at the per-PE table, and R6b ran them again after the fix.
+From T0 on, the rows are those of the 937.5 MHz grade of release 1.2, at 1.0666 ns. The trials ran in the
+working tree on commit 976f055 with the grade's files. T0 to T4 give the flow's figures (routed rows from
+the open extractor's parasitics of the routed stage, hold the worst at FF over both modes, and T3's after
+its ECO by the router's own extraction) and their cells at the clock tree stage; T0 and T1b stopped at
+placement. G4 was sign-off on T4's layout. R8's
+figures in this row are the grade's; those of releases 1.0 and 1.1 equal R4's and R6's.
 
 Records
 -------
@@ -68,5 +83,11 @@ Records
   SIGNOFF PASS for both configurations, R6b, the ECO's own checks after the per-PE table's fix, and the
   release run RL2.
 
-``signoff.csv`` holds the main figures of both configurations from R6, written by the sign-off
-command's ``--record`` (those of release 1.0 equal R4's). Later runs are held to them within 2%.
+- The trial of the 937.5 MHz grade and its path classes (``g1_grade_trial.rst``): T0, T1 and T1b.
+- Closure of the grade (``g2_grade_closure.rst``): T2 to T4, for the pins, the spare cells and hold.
+- Sign-off of release 1.2 (``r8_signoff.rst``): G4, which failed only on the missing record, R8, which gave
+  SIGNOFF PASS for all three configurations, and the release run RL3.
+
+``signoff.csv`` holds the main figures of releases 1.0 and 1.1 from R6 and of the grade from R8, written
+by the sign-off command's ``--record`` (those of release 1.0 equal R4's). Later runs are held to them
+within 2%.

@@ -6,7 +6,8 @@ evaluate the match, insert and delete recurrences in a 16-bit logarithmic format
 reference model in `model/`. Pairs and cost tables arrive on a 128-bit AXI4-Stream input, scores leave on a
 32-bit valid/ready output, and an AXI4-Lite register file runs on a 400 MHz clock divided from the 800 MHz
 core clock. It is a flat hard macro of 207.36 by 129.6 um in ASAP7 with eight SRAMs, for a chip top that
-arrays 32 copies.
+arrays 32 copies. Release 1.2 adds a grade of the same block for a 937.5 MHz core clock, on the same
+outline and pins (section "Release 1.2").
 
 ![Floorplan of phmm_engine](doc/images/phmm_engine_overview.png)
 
@@ -129,20 +130,102 @@ Open or thin in release 1.1, beside the limits of release 1.0 above:
 
 - Hold at FF in scan shift has 0.4 ps beyond the 8 ps uncertainty (0.6 ps in release 1.0), because the new
   flops moved the mean clock arrival from which the reset input's budget counts.
-- The saturation of UNDERFLOW_COUNT is not simulated, because it takes 2^32 - 1 underflow words. The mutant
-  draw held no mutant in the new counter logic, so the two faults of the change are the evidence there.
+- The system testbench does not reach the saturation of UNDERFLOW_COUNT, because it takes 2^32 - 1
+  underflow words. Since release 1.2 the own unit test `make regfile-saturation` forces each of the four
+  counters near all ones and checks that it saturates, holds and clears (its self-test sees a wrapping and
+  an unclearable counter fail). The mutant draw held no mutant in the new counter logic, so the two faults
+  of the change remain the evidence of the system testbench there.
 - Release 1.0's testbench counts the divided clock's edges from the first cycle at power-on, before the
   divider has locked. Its gate simulations passed from their random starts, but the 1.1 netlists failed
   from one (run R5). The 1.1 bench counts from the fifth cycle, and release 1.0's bench keeps the
   weakness.
 
+## Release 1.2
+
+Release 1.2 adds a second grade of the block, `phmm_engine_g7500`, for the 937.5 MHz core clock of an
+LPDDR5X-7500 memory system. It is release 1.1's function (the copy that `make eco-source` writes, with
+16 PEs, the same SRAMs, cycle behaviour and register map), synthesized and laid out afresh at 1.0666 ns on
+the outline, pins and pin order of the 800 MHz grade, so that the chip top can take either
+(`doc/grade_g7500.rst`). It carries 553 spare gates in 79 kits for later metal-only ECOs, the only cells
+outside the function. Releases 1.0 and 1.1 are unchanged: their final DEFs rebuild byte for byte, and
+`make signoff` signs them off before the grade. The plan of the grade was reviewed before it was filed
+(rows G1 to G5 of `doc/design_review.rst`).
+
+![Floorplan of the 937.5 MHz grade](doc/images/phmm_engine_g7500_overview.png)
+
+The grade keeps release 1.0's floorplan: the same SRAM places, PE regions and channels, with the pins
+placed from release 1.0's final layout (`flow/phmm_engine/pins_release_1_0.tcl`). The picture is drawn by
+`make grade-layout` from run R8, and the routed layout is in
+[doc/images/phmm_engine_g7500_routed.png](doc/images/phmm_engine_g7500_routed.png).
+
+The trial T1, release 1.0's flow with the grade's synthesis, met setup by 34 ps after routing, so no RTL
+change was needed. Closure then took the pins of the 800 MHz grade, placed the spare cells over every PE
+and unit, and made the routed stage repair every end with less than 6 ps of hold beyond the uncertainty,
+which the final layout did not need (`runs/g1_grade_trial.rst`, `runs/g2_grade_closure.rst`).
+
+Run R8, `make signoff` in a clean checkout of commit 2fb707e, built and signed off all three configurations
+and ran every own check on all three layouts. It ended with `SIGNOFF PASS phmm_engine: 29 passed`, `SIGNOFF
+PASS phmm_engine_eco1: 30 passed` and `SIGNOFF PASS phmm_engine_g7500: 29 passed`, with the record check not
+applicable because R8 wrote `runs/signoff.csv`, and the grade's faults check not applicable because the
+grade lists no fault of its own (its RTL is release 1.1's, whose two faults the ECO configuration carries).
+The record is in `runs/r8_signoff.rst`. The release run RL3, `signoff run signoff/phmm_engine_g7500.toml
+--release` on R8's build, ended with `SIGNOFF PASS phmm_engine_g7500: 30 passed`, with antenna, rebuilt,
+levels and faults not applicable and the record check passing against R8's figures (16 of 16).
+`signoff/pending` is empty. The figures of releases 1.0 and 1.1 above are unchanged, and R8 repeated them.
+
+| Target | Limit | 937.5 MHz grade | Run, commit |
+| --- | --- | --- | --- |
+| Outline, ports, pins, pin order | the 800 MHz grade's | equal (frozen check against release 1.0's final DEF; LEF outline and all 292 pins equal to release 1.1's) | R8, 2fb707e |
+| Core clock, setup at SS with 5% OCV and 38 ps uncertainty | 1.0666 ns | +47.5 ps in sign-off (+47.3 ps on the worst delete loop, PE 7) | R8, 2fb707e |
+| AXI4-Lite ports against `axil_clk` (2.1332 ns) | 1,250 ps both ways | met, +480 ps in and +470 ps out at SS by the path classes | R8, 2fb707e |
+| Hold at FF, 8 ps uncertainty | met, aim 5 ps beyond | +7.9 ps functional, +8.0 ps in scan shift; +19.7 ps at SS | R8, 2fb707e |
+| Delete loop of every PE, setup and hold at SS and FF | met, no exception | worst setup +47.3 ps at SS (PE 7), worst hold +33.4 ps at FF (PE 2), no exception on any PE path | R8, 2fb707e |
+| Clock insertion delay | 350 ps (clk), 420 ps (axil_clk) | 267 to 333 ps (clk) and 294 to 296 ps (axil_clk) at SS, 154 to 206 ps (clk) at FF | R8, 2fb707e |
+| Clock skew | 80 ps | 58.3 ps in sign-off, 66.1 ps at SS and 52.2 ps at FF over every sink | R8, 2fb707e |
+| Cycle bound | at most 100% | 91.4% on the workload run at 1.0666 ns | R8, 2fb707e |
+| Placed cells | about 50,000 (the sign-off setting is 100,000, twice the planned size) | 56,844, with 46,259 at synthesis | R8, 2fb707e |
+| Spare cells | about 1%, spread over every PE and unit | 553 gates in 79 kits (0.97%), every PE and unit holds some, no functional cell more than 17.6 um from one | R8, 2fb707e |
+| SLVT share | at most 28% of cells | 2.46% (1,396 cells) | R8, 2fb707e |
+| Static IR drop | 3% a rail, SRAM power times 937.5/800 | 1.14% on VDD, 1.05% on VSS (estimate) | R8, 2fb707e |
+| Power on the workload | - | 64.8 mW, estimate | R8, 2fb707e |
+| Scan | 8 chains, shift at 100 MHz | 8 chains of 1,162 functional flops, each shifts its pattern through | R8, 2fb707e |
+| DRC, LVS | no class of error beyond a stock block's; clean | 0 markers beyond a stock block's; clean (metal traced, SRAMs as black boxes) | R8, 2fb707e |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% of lines, 99.8% of branches; 30 of 30, 20 of 20 | R8, 2fb707e |
+| Flow against sign-off | within about 5 ps | within 3.4 ps on the 30 endpoints compared | R8, 2fb707e |
+
+`make grade-layout` writes the grade's hand-off views to `build/g7500/views/`, in the form and under the
+names of release 1.0's (`doc/integration.rst`, section "The 937.5 MHz grade"). Its per-PE table is
+`doc/timing_pe_g7500.rst`, a copy of the one that R8 wrote to `build/g7500/layout/reports/timing_pe.rst`.
+
+Open or thin in release 1.2, none of which misses a target:
+
+- The spare kits hold no flop. A flop whose clock pin is tied is an unclocked register, which the sign-off
+  command's constrained check refuses, and one on the clock tree would load it, so a metal-only ECO that needs a new
+  register has no spare to take it.
+- The grade's tightest margins are hold at FF (7.9 ps beyond the uncertainty) and the clock tree (insertion
+  up to 333 ps against 350 ps, skew 66.1 ps over every sink against 80 ps). The sign-off command's notes on
+  closing ASAP7 designs (section "asap7, at 20,000 cells and more") report hold inside a block 4 to 6 ps
+  worse when a top times it flat.
+- The path classes of the plan time the functional constraints only; the shift mode is judged by sign-off.
+- Placed cells are 56,844 against the planned "about 50,000" (53,546 in release 1.1). Synthesis at the
+  shorter period adds 1,735 cells and hold repair, spare and tie cells most of the rest.
+- Everything open for release 1.0 stays: SRAM figures are estimates, DRC samples windows as the command
+  draws them, LVS traces metal only, and the timing models' clock-to-output arcs lack the 5% derate.
+- The register-file unit test drives the module's clocks and events from its own testbench and forces each
+  counter near all ones, so only the last increments are real.
+
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's unit tests, the sign-off command's lock,
-design, bench, coverage and mutants checks of both configurations (release 1.0 and the 1.1 copy), synthesis, the layout flow through placement, the early
-constraint and tap check on the placed DEF, equivalence of the placed netlist with the RTL, the
-floorplan check and the own checks' selftests, and ends with a line that counts the steps. `.ci/run`
-calls it. `make signoff` runs outside CI.
+design and bench checks of all three configurations (release 1.0, the 1.1 copy and the 937.5 MHz grade,
+whose bench runs at 1.0666 ns) with coverage and mutants of the first two (the grade's RTL is the 1.1
+copy), synthesis, the layout flow through placement, the early constraint and tap check on the placed DEF,
+equivalence of the placed netlist with the RTL, the floorplan check, the own checks' selftests and the
+register file's saturation test. The grade is then taken as a level of its own: its synthesis, its flow
+through placement on its floorplan, `signoff run --early` on that DEF, the proof of the placed netlist
+against its RTL, and the floorplan and scan-target check. The run ends with a line that counts the steps
+and took 19.6 minutes on a clean clone of commit df1c714. `.ci/run` calls it. `make signoff` runs outside
+CI; what CI leaves to it is the grade's layout after placement, its sign-off and its own checks.
 
 | Target | What it does |
 | --- | --- |
@@ -157,14 +240,22 @@ calls it. `make signoff` runs outside CI.
 | `make view-check` | the views read back at a top with one instance of the block |
 | `make pe-table` | the per-PE delete-loop table, `doc/timing_pe.rst` |
 | `make correlation` | the flow's slack against a sign-off run's on the worst endpoints |
-| `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the own checks, for release 1.0 and then the ECO of release 1.1 |
+| `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the own checks, for release 1.0, the ECO of release 1.1 and the 937.5 MHz grade |
 | `make eco-source` | the 1.1 copy of the sources, with the patches of `eco/eco1`, in `build/eco1/src/` |
 | `make eco-bench` | all twelve testbench runs of release 1.1 in the simulator |
 | `make eco-layout` | the ECO of release 1.1 on release 1.0's final database, its views and pictures, into `build/eco1/` |
 | `make eco-signoff` | the sign-off command and the own checks on the ECO's layout |
+| `make grade-synth` | synthesis of the 1.1 copy against the 937.5 MHz grade's constraints into `build/g7500/synth/` |
+| `make grade-place` | the grade's layout through placement, with its spare cells, into `build/g7500/layout/` |
+| `make grade-layout` | the grade's layout to GDS, its views in `build/g7500/views/` and its pictures |
+| `make grade-signoff` | the sign-off command and the own checks on the grade's layout |
+| `make grade-checks` | the own checks on the grade's layout, the spare-cell check and the view comparison with 1.1 |
+| `make path-classes CHECK_DEF=...` | the worst path of each class, setup at SS or hold at FF |
+| `make spare-check SPARE_DEF=...` | count, isolation and spread of the spare cells in a DEF |
+| `make regfile-saturation` | the register file of 1.1 alone, each event counter brought to all ones and cleared |
 
-`make signoff RUN_NAME=R6 SIGNOFF_FLAGS=--record THREADS=8` is the form that made run R6 (run R4 for release
-1.0 alone).
+`make signoff RUN_NAME=R8 SIGNOFF_FLAGS=--record THREADS=8` is the form that made run R8 (R6 for releases 1.0
+and 1.1, R4 for release 1.0 alone).
 
 The project needs the machine's `signoff` command (version 1.6 or later), which is its sign-off, and the
 synthesis, simulation, layout and equivalence tools named in `tools/README.rst`, together with OpenROAD,
@@ -174,16 +265,16 @@ Verilator, KLayout, make and Python 3. The ASAP7 platform is read from `$FLOW_HO
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification, interface, design review table, integration notes, per-PE timing reports of 1.0 and 1.1 |
+| `doc/` | specification, interface, design review table, integration notes, the 937.5 MHz grade, per-PE timing reports of 1.0, 1.1 and the grade |
 | `model/` | bit-exact reference model, vector generator, unit tests |
 | `rtl/` | SystemVerilog, one module per file, and the SRAM models |
 | `tb/` | the top-level testbench, the power-up and scan shift benches |
 | `tests/cases/` | generated vectors, the design faults, and the inputs of the checks' selftests |
-| `constraints/` | SDC of the modes `func` and `shift` |
+| `constraints/` | SDC of the modes `func` and `shift`, and the grade's `func` SDC |
 | `flow/` | layout scripts and their make rules |
 | `checks/` | the project's own checks |
-| `designs/` | design descriptions of release 1.0 and of the 1.1 copy |
-| `signoff/` | sign-off configurations of release 1.0 and of the 1.1 ECO, locked limits, open items |
+| `designs/` | design descriptions of release 1.0, the 1.1 copy and the 937.5 MHz grade |
+| `signoff/` | sign-off configurations of release 1.0, the 1.1 ECO and the 937.5 MHz grade, locked limits, open items |
 | `eco/` | release 1.1 as patches on the released sources, and the faults of the change |
 | `runs/` | run table and run records |
 | `tools/` | tool commands, synthesis script, equivalence job, versions |
