@@ -27,8 +27,10 @@ R8 was ``make signoff RUN_NAME=R8 SIGNOFF_FLAGS=--record THREADS=8`` in a clean 
 Every own check passed on each of the three layouts: scan shift through all eight chains, four-state
 power-up on the RTL and the final netlist, SLVT share, clock tree at SS and FF, the per-PE table, the
 correlation with sign-off, the view check and the floorplan check, and on the grade also the spare-cell
-check with its self-test and the comparison of its views with release 1.1's. The checks' self-tests and
-the register file's saturation test and self-test passed as well. The final DEFs of releases 1.0 and 1.1
+check with its self-test and the comparison of its views with release 1.1's. The grade's view check found its LEF's outline and all 292
+signal pins equal to release 1.1's, its functional SDC clocking ``clk`` at 1,066.6 ps and its SS timing
+model's minimum period at 1,019.3 ps, below the grade's period. The checks' self-tests and the register
+file's saturation test and self-test passed as well. The final DEFs of releases 1.0 and 1.1
 are byte for byte those that the working tree built before the grade's changes to the flow, and the
 grade's final DEF is byte for byte G4's, so G4's figures are R8's.
 
@@ -55,5 +57,5 @@ run RL3, ``signoff run signoff/phmm_engine_g7500.toml --release`` on R8's build 
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS phmm_engine_g7500: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-It took 25 minutes. Not run by R8: CI, which ran separately on a clean clone of df1c714 (``make ci``, 11 passed, 0 failed,
-19.6 minutes). The path classes of the plan (``make path-classes``) are not part of ``make signoff``.
+It took 25 minutes. Not run by R8: CI, which ran separately on clean clones of df1c714 and of the release commit 7e10da4
+(``make ci``, 11 passed, 0 failed, in 19.6 and 19.0 minutes). The path classes of the plan (``make path-classes``) are not part of ``make signoff``.

@@ -224,7 +224,7 @@ equivalence of the placed netlist with the RTL, the floorplan check, the own che
 register file's saturation test. The grade is then taken as a level of its own: its synthesis, its flow
 through placement on its floorplan, `signoff run --early` on that DEF, the proof of the placed netlist
 against its RTL, and the floorplan and scan-target check. The run ends with a line that counts the steps
-and took 19.6 minutes on a clean clone of commit df1c714. `.ci/run` calls it. `make signoff` runs outside
+and took 19.0 minutes on a clean clone of the release commit 7e10da4 (11 passed, 0 failed). `.ci/run` calls it. `make signoff` runs outside
 CI; what CI leaves to it is the grade's layout after placement, its sign-off and its own checks.
 
 | Target | What it does |
