@@ -64,10 +64,11 @@ scan-shift-selftest:
 # power-up in four states, on the RTL and on a netlist
 POWER_UP_DIR := $(CHECKS_DIR)/power_up
 POWER_UP_NETLIST ?= $(SYNTH_NETLIST)
+POWER_UP_TB ?= tb/power_up_tb.sv
 POWER_UP_NETLIST_DIR = $(POWER_UP_DIR)/$(basename $(notdir $(POWER_UP_NETLIST)))
 
 power_up = rm -rf $(2) && mkdir -p $(2); \
-  $(call sim_run,power_up_tb,$(1) tb/power_up_tb.sv,$(2),1ns/1ps) < /dev/null > $(2)/sim.log 2>&1; simulation=$$?; \
+  $(call sim_run,power_up_tb,$(1) $(POWER_UP_TB),$(2),1ns/1ps) < /dev/null > $(2)/sim.log 2>&1; simulation=$$?; \
   grep -E "known from|^read|resets released|power-up FAIL|POWER UP" $(2)/sim.log | head -40; \
   if [ $$simulation -eq 0 ] && grep -q "^POWER UP PASS" $(2)/sim.log && ! grep -q "power-up FAIL" $(2)/sim.log; \
   then echo "power-up: pass"; else echo "power-up: FAIL ($(2)/sim.log)"; exit 1; fi
@@ -159,7 +160,10 @@ PE_TABLE_DOC ?= doc/timing_pe.rst
 PE_TABLE_NOTES ?= doc/timing_pe_notes.rst.in
 PE_TABLE_ORIGIN ?=
 RUN_NAME ?=
-COMMIT ?= $(shell git describe --always --dirty --abbrev=7)
+# the commit checked out; the run's own record of runs/signoff.csv does not make it dirty
+COMMIT ?= $(shell commit=$$(git rev-parse --short=7 HEAD); \
+  if git status --porcelain --untracked-files=no -- . ':(exclude)runs/signoff.csv' | grep -q .; then \
+  commit=$$commit-dirty; fi; echo $$commit)
 
 pe-table: pe-timing-selftest
 	@$(call need,$(CHECK_DEF))

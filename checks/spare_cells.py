@@ -41,6 +41,28 @@ class DefError(Exception):
     pass
 
 
+def read_used(path):
+    names = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split('#', 1)[0].split()
+            if not words:
+                continue
+            if len(words) > 1:
+                raise DefError(f'{path} line {number}: one spare instance name a line, found "{line.strip()}"')
+            names.append(words[0])
+    return names
+
+
+def kit_of(name):
+    kit, _, kind = name[len(SPARE_PREFIX):].partition('_')
+    return kit, kind
+
+
+def kit_order(kit):
+    return (0, int(kit), '') if kit.isdigit() else (1, 0, kit)
+
+
 def family(master):
     return DRIVE.sub('', SUFFIX.sub('', master))
 
@@ -349,15 +371,18 @@ def um(value, dbu):
 
 
 class Check:
-    def __init__(self, design, library, args):
+    def __init__(self, design, library, args, used=None):
         self.design = design
         self.library = library
         self.args = args
+        self.used = used
+        self.used_cells = []
         self.lines = []
         self.failures = []
         self.spares = []
         self.share = None
         self.worst = None
+        self.pins_of = None
 
     def say(self, text=''):
         self.lines.append(text)
@@ -376,9 +401,15 @@ class Check:
 
         self.classify()
         if not self.spares:
-            self.fail(f'no spare cells: no placed logic cell is named {SPARE_PREFIX}*')
+            if self.used is None:
+                self.fail(f'no spare cells: no placed logic cell is named {SPARE_PREFIX}*')
+            else:
+                self.usage()
+                self.fail(f'no free spare cells: every placed logic cell named {SPARE_PREFIX}* is used')
             return
         self.count()
+        if self.used is not None:
+            self.usage()
         self.isolation()
         self.spread()
 
@@ -404,10 +435,16 @@ class Check:
                 self.ties.append(component)
             else:
                 self.spares.append(component)
+
+        # a used spare is functional logic now, so it leaves the spare set that isolation and spread look at
+        if self.used is not None:
+            listed = set(self.used)
+            self.used_cells = [component for component in self.spares if component.name in listed]
+            self.spares = [component for component in self.spares if component.name not in listed]
         self.spare_names = {component.name for component in self.spares}
         self.tie_names = {component.name for component in self.ties}
         for component in self.unplaced:
-            if component.name.startswith(SPARE_PREFIX):
+            if component.name.startswith(SPARE_PREFIX) and component.name not in (self.used or ()):
                 self.spare_names.add(component.name)
         if self.unplaced:
             examples = ', '.join(component.name for component in self.unplaced[:3])
@@ -419,12 +456,21 @@ class Check:
         self.share = share
         self.say('Count')
         self.say()
-        rows = [
-            ('placed logic cells', logic, 'spare cells and spare ties included'),
-            ('functional cells', len(self.functional), ''),
-            ('spare cells', len(self.spares), f'{share:.2f}% of the placed logic cells'),
-            ('spare ties', len(self.ties), f'{100.0 * len(self.ties) / logic:.2f}%'),
-        ]
+        if self.used is None:
+            rows = [
+                ('placed logic cells', logic, 'spare cells and spare ties included'),
+                ('functional cells', len(self.functional), ''),
+                ('spare cells', len(self.spares), f'{share:.2f}% of the placed logic cells'),
+                ('spare ties', len(self.ties), f'{100.0 * len(self.ties) / logic:.2f}%'),
+            ]
+        else:
+            rows = [
+                ('placed logic cells', logic, 'spare cells and spare ties included'),
+                ('functional cells', len(self.functional), 'used spares not included'),
+                ('used spare cells', len(self.used_cells), f'named in {self.args.used}'),
+                ('free spare cells', len(self.spares), f'{share:.2f}% of the placed logic cells'),
+                ('spare ties', len(self.ties), f'{100.0 * len(self.ties) / logic:.2f}%'),
+            ]
         rows += [(f'not counted: {kind}', number, '') for kind, number in sorted(self.physical.items())]
         self.lines += table(('cells', 'count', 'note'), rows, {1})
         self.say()
@@ -433,22 +479,22 @@ class Check:
         rows = [(name, number, f'{100.0 * number / len(self.spares):.1f}%') for name, number in
                 sorted(mix.items(), key=lambda item: (-item[1], item[0]))]
         rows.append(('total', len(self.spares), '100.0%'))
-        self.say('Mix of the spare cells by master family')
+        self.say('Mix of the ' + ('free ' if self.used is not None else '') + 'spare cells by master family')
         self.say()
         self.lines += table(('family', 'cells', 'share'), rows, {1, 2})
         self.say()
 
         low, high = self.args.min_share, self.args.max_share
+        free = ' (free spares only)' if self.used is not None else ''
         if share < low:
-            self.fail(f'spare cells are {share:.2f}% of the placed logic cells, below {low:.2f}%')
+            self.fail(f'spare cells are {share:.2f}% of the placed logic cells, below {low:.2f}%{free}')
         if share > high:
-            self.fail(f'spare cells are {share:.2f}% of the placed logic cells, above {high:.2f}%')
+            self.fail(f'spare cells are {share:.2f}% of the placed logic cells, above {high:.2f}%{free}')
 
-    def isolation(self):
-        design, library = self.design, self.library
-        spare_names = self.spare_names | self.tie_names
-        components = design.components
-
+    def connected_pins(self):
+        if self.pins_of is not None:
+            return self.pins_of
+        design, components = self.design, self.design.components
         pins_of = defaultdict(list)
         unknown = []
         for net, pins in design.nets.items():
@@ -462,9 +508,104 @@ class Check:
         if unknown:
             net, name = unknown[0]
             self.fail(f'{len(unknown)} net pins name a missing component (net {net}, {name})')
+        self.pins_of = pins_of
+        return pins_of
+
+    def usage(self):
+        design, library, components = self.design, self.library, self.design.components
+        pins_of = self.connected_pins()
+        free_names = self.spare_names | self.tie_names
+        spare_cells = {component.name: component for component in self.spares + self.used_cells}
+
+        seen = set()
+        for name in self.used:
+            if name in seen:
+                self.fail(f'used spare {name} is listed twice in {self.args.used}')
+                continue
+            seen.add(name)
+            if name not in components:
+                self.fail(f'used spare {name} is not in the DEF')
+            elif name in self.tie_names:
+                self.fail(f'used spare {name} is a spare tie, not a spare cell')
+            elif not name.startswith(SPARE_PREFIX) or library.kind(components[name].master) != 'logic':
+                self.fail(f'used spare {name} is not a spare cell')
+            elif not components[name].placed:
+                self.fail(f'used spare {name} is not placed')
+
+        tie_nets = set()
+        for tie in self.ties:
+            for pin, net in pins_of.get(tie.name, ()):
+                if library.direction(tie.master, pin) == 'OUTPUT':
+                    tie_nets.add(net)
+
+        rows = []
+        for component in sorted(self.used_cells, key=lambda item: (kit_order(kit_of(item.name)[0]), item.name)):
+            connected = dict(pins_of.get(component.name, ()))
+            inputs = library.inputs(component.master)
+            open_inputs = [pin for pin in inputs if pin not in connected]
+            tied = [f'{pin} on {connected[pin]}' for pin in inputs if connected.get(pin) in tie_nets]
+            outputs = [pin for pin in connected if library.direction(component.master, pin) == 'OUTPUT']
+            loads = 0
+            for pin in outputs:
+                net = connected[pin]
+                for name, other in design.nets[net]:
+                    if name == 'PIN' or (name in components and name not in free_names and
+                                         library.direction(components[name].master, other) == 'INPUT'):
+                        loads += 1
+            problems = []
+            if open_inputs:
+                problems.append(f'{len(open_inputs)} x input open ({", ".join(open_inputs)})')
+            if tied:
+                problems.append(f'{len(tied)} x input still on a tie net ({", ".join(tied)})')
+            if not outputs:
+                problems.append('output open')
+            elif not loads:
+                nets = ', '.join(f'{pin} on {connected[pin]}' for pin in outputs)
+                problems.append(f'output drives no load pin ({nets})')
+            for problem in problems:
+                self.fail(f'used spare {component.name}: {problem}')
+            output_nets = ' '.join(connected[pin] for pin in outputs) or '-'
+            rows.append((component.name, family(component.master), f'{len(inputs) - len(open_inputs)}/{len(inputs)}',
+                         len(tied), output_nets, loads, 'FAIL' if problems else 'ok'))
+
+        kits = defaultdict(lambda: ([], []))
+        for name in spare_cells:
+            kit, kind = kit_of(name)
+            kits[kit][0 if name in seen else 1].append(kind)
+        touched = sorted((kit for kit, (used, _) in kits.items() if used), key=kit_order)
+        others = [kit for kit in kits if kit not in touched]
+        kit_rows = [(kit, ' '.join(sorted(kits[kit][0])), ' '.join(sorted(kits[kit][1]))) for kit in touched]
+        if others:
+            left = sum(len(kits[kit][1]) for kit in others)
+            kit_rows.append((f'{len(others)} other kits', '-', f'{left} spare cells'))
+        kit_rows.append(('total', len(self.used_cells), len(self.spares)))
+
+        self.say('Spares used and left')
+        self.say()
+        self.say(f'The spares named in {self.args.used} are taken as used. A used spare must have every input '
+                 'connected and off the spare tie nets, and its output must drive at least one load pin.')
+        self.say()
+        self.lines += table(('kit', 'used', 'left'), kit_rows, set())
+        self.say()
+        if rows:
+            self.lines += table(('used spare', 'family', 'inputs connected', 'on a tie net', 'output net', 'loads',
+                                 'result'), rows, {2, 3, 5})
+        else:
+            self.say('No spare cell of the DEF is named as used.')
+        self.say()
+
+    def isolation(self):
+        design, library = self.design, self.library
+        spare_names = self.spare_names | self.tie_names
+        components = design.components
+        pins_of = self.connected_pins()
+
+        # a used spare still on a tie net is reported with the used spares, so here it counts as neither
+        # functional nor free, while the clock and scan traces pass through it as functional logic
+        idle = spare_names | {component.name for component in self.used_cells}
 
         def functional(net):
-            return any(name == 'PIN' or (name in components and name not in spare_names)
+            return any(name == 'PIN' or (name in components and name not in idle)
                        for name, _ in design.nets[net])
 
         clock = self.clock_nets(pins_of, spare_names)
@@ -496,7 +637,7 @@ class Check:
         for component in sorted(self.ties, key=lambda item: item.name):
             for pin, net in sorted(pins_of.get(component.name, ())):
                 where = f'{component.name} {pin} on {net}'
-                reaches = [name for name, _ in design.nets[net] if name == 'PIN' or name not in spare_names]
+                reaches = [name for name, _ in design.nets[net] if name == 'PIN' or name not in idle]
                 if reaches:
                     violations['tie reaches a functional cell'].append(where)
                 self.classify_net(net, where, lambda item: False, clock, scan, violations)
@@ -510,7 +651,8 @@ class Check:
             if found:
                 examples = ', '.join(found[:3])
                 self.fail(f'isolation: {len(found)} x {kind} ({examples})')
-        self.say(f'Isolation of {len(self.spares)} spare cells and {len(self.ties)} spare ties '
+        free = 'free ' if self.used is not None else ''
+        self.say(f'Isolation of {len(self.spares)} {free}spare cells and {len(self.ties)} spare ties '
                  f'({len(clock)} clock nets, {len(scan)} scan chain nets)')
         self.say()
         self.lines += table(('violation', 'count', 'first example'), rows, {1})
@@ -665,7 +807,8 @@ class Check:
             return
         where = f'{worst_cell.name} at ({worst_cell.x / dbu:.2f}, {worst_cell.y / dbu:.2f})'
         self.worst = worst / dbu
-        self.say(f'worst distance from a functional cell to the nearest spare gate: {worst / dbu:.1f} um '
+        gate = 'free spare gate' if self.used is not None else 'spare gate'
+        self.say(f'worst distance from a functional cell to the nearest {gate}: {worst / dbu:.1f} um '
                  f'({where}), limit {args.max_distance:g} um, {over} cells over it')
         self.say()
         if worst > limit:
@@ -682,7 +825,16 @@ def main():
     parser.add_argument('--max-share', type=float, default=2.0, help='percent of the placed logic cells')
     parser.add_argument('--pe-count', type=int, default=16)
     parser.add_argument('--clock-port', nargs='*', default=['clk'])
+    parser.add_argument('--used', help='spare cells an ECO used, one instance name a line')
     args = parser.parse_args()
+
+    used = None
+    if args.used is not None:
+        try:
+            used = read_used(args.used)
+        except (OSError, DefError, UnicodeDecodeError) as error:
+            print(f'FAIL cannot read the used spares: {error}')
+            return 2
 
     try:
         library = Library(args.lef)
@@ -695,11 +847,16 @@ def main():
         print(f'FAIL cannot read {args.def_path}: {error}')
         return 2
 
-    check = Check(design, library, args)
+    check = Check(design, library, args, used)
     check.run()
     for line in check.lines:
         print(line)
-    if check.spares:
+    if check.spares and used is not None:
+        worst = '-' if check.worst is None else f'{check.worst:.1f} um'
+        print(f'summary: {len(check.used_cells)} spare cells used, {len(check.spares)} free, {check.share:.2f}% of '
+              f'{len(check.logic)} placed logic cells (spare cells and ties included), {len(check.ties)} spare ties, '
+              f'worst distance from a functional cell to a free spare gate {worst}')
+    elif check.spares:
         worst = '-' if check.worst is None else f'{check.worst:.1f} um'
         print(f'summary: {len(check.spares)} spare cells, {check.share:.2f}% of {len(check.logic)} placed logic cells '
               f'(spare cells and ties included), {len(check.ties)} spare ties, worst distance from a functional cell '

@@ -3,7 +3,8 @@ import argparse
 import os
 import sys
 
-from spare_cells import BUFFERS, SEQUENTIAL, TIES, Check, Design, Grid, Library, centre, family, pins_depth, unit_of
+from spare_cells import (BUFFERS, SEQUENTIAL, TIES, Check, Design, Grid, Library, centre, family, kit_of, pins_depth,
+                         read_used, unit_of)
 
 KIT = (
     ('tie', 'TIELOx1_ASAP7_75t_L'),
@@ -196,10 +197,15 @@ def damage(args):
     library = Library(args.lef)
     design = Design(args.def_path)
     dbu = design.dbu
-    check = Check(design, library, args)
+    used = read_used(args.used) if args.used else None
+    check = Check(design, library, args, used)
     check.classify()
     if not check.spares:
-        print(f'damage: {args.def_path} has no spare cells')
+        print(f'damage: {args.def_path} has no {"free " if used is not None else ""}spare cells')
+        return 1
+    missing = sorted(set(used or ()) - {component.name for component in check.used_cells})
+    if missing:
+        print(f'damage: {", ".join(missing)} of {args.used} not among the spare cells of {args.def_path}')
         return 1
     os.makedirs(args.out, exist_ok=True)
     spares = sorted(check.spares, key=lambda component: component.name)
@@ -266,9 +272,40 @@ def damage(args):
     rewrite(args.def_path, os.path.join(args.out, 'thinned.def'), names, edited, dropped)
     written.append(f'thinned: {len(kept)} of {len(spares)} spare cells kept')
 
+    # one used spare with its inputs back on its kit's tie net, its output left as the ECO wired it
+    if check.used_cells:
+        victim = min(check.used_cells, key=lambda component: component.name)
+        kit, _ = kit_of(victim.name)
+        tie = design.components.get(f'spare_{kit}_tie')
+        tie_net = None
+        if tie is not None:
+            tie_net = next((net for net, pins in design.nets.items() for name, pin in pins
+                            if name == tie.name and library.direction(tie.master, pin) == 'OUTPUT'), None)
+        if tie_net is None:
+            print(f'damage: kit {kit} of {victim.name} has no tie net')
+            return 1
+        inputs = library.inputs(victim.master)
+        edited, dropped = retied(design, victim.name, inputs, tie_net)
+        rewrite(args.def_path, os.path.join(args.out, 'used_untied.def'), (), edited, dropped)
+        written.append(f'used_untied: {victim.name} {" ".join(inputs)} back on {tie_net}')
+
     for line in written:
         print('damage: ' + line)
     return 0
+
+
+def retied(design, name, inputs, tie_net):
+    edited, dropped = {}, set()
+    for net, pins in design.nets.items():
+        kept = [item for item in pins if item[0] != name or item[1] not in inputs]
+        if net == tie_net or len(kept) == len(pins):
+            continue
+        if kept:
+            edited[net] = kept
+        else:
+            dropped.add(net)
+    edited[tie_net] = [item for item in design.nets[tie_net] if item[0] != name] + [(name, pin) for pin in inputs]
+    return edited, dropped
 
 
 def moved(design, name, pin, net):
@@ -298,6 +335,7 @@ def main():
     damaging.add_argument('--out', required=True, help='folder for the damaged copies')
     damaging.add_argument('--pe', type=int, default=7)
     damaging.add_argument('--thin-share', type=float, default=0.2, help='percent of the functional cells kept')
+    damaging.add_argument('--used', help='spare cells an ECO used, left out of the other damage and untied for one more')
     args = parser.parse_args()
     return plant(args) if args.command == 'plant' else damage(args)
 

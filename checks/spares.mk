@@ -9,6 +9,10 @@ SPARE_LEFS ?= $(foreach vt,L SL R,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.l
 SPARE_SELFTEST_DIR = $(SPARE_REPORT_DIR)/selftest
 SPARE_SELFTEST_PE ?= 7
 
+# spares an ECO took out of their kits, one instance name a line, left empty before any ECO
+SPARE_USED ?=
+spare_used = $(if $(SPARE_USED),--used $(SPARE_USED))
+
 # spares planted into release 1.0's final DEF, to try the check before a layout carries them
 SPARE_FIXTURE_SOURCE ?= build/layout/phmm_engine.final.def
 SPARE_FIXTURE ?= build/checks/spares/fixture/phmm_engine.spares.def
@@ -18,7 +22,7 @@ spare_need = test -n "$(SPARE_DEF)" || \
   test -f "$(SPARE_DEF)" || { echo "FAIL $(SPARE_DEF) not found"; exit 1; }
 
 spare_check = python3 checks/spare_cells.py --def $(1) --lef $(SPARE_LEFS) --max-distance $(SPARE_MAX_DISTANCE) \
-  > $(2) 2>&1
+  $(spare_used) > $(2) 2>&1
 
 spare-check:
 	@$(spare_need)
@@ -40,12 +44,13 @@ spare-check-selftest:
 	@rm -rf $(SPARE_SELFTEST_DIR) && mkdir -p $(SPARE_SELFTEST_DIR)
 	@$(call spare_check,$(SPARE_DEF),$(SPARE_SELFTEST_DIR)/undamaged.rpt) || true
 	@python3 checks/spare_damage.py damage --def $(SPARE_DEF) --lef $(SPARE_LEFS) --out $(SPARE_SELFTEST_DIR) \
-	  --pe $(SPARE_SELFTEST_PE) --thin-share 0.2
+	  --pe $(SPARE_SELFTEST_PE) --thin-share 0.2 $(spare_used)
 	@status=0; \
 	$(call spare_case,pe_cleared,FAIL PE $(SPARE_SELFTEST_PE) has no spare cell in its region) \
 	$(call spare_case,output_shorted,FAIL isolation: .* output not open) \
 	$(call spare_case,flop_in_chain,FAIL isolation: .* pin on a scan chain) \
 	$(call spare_case,thinned,FAIL spare cells are .* below) \
+	$(if $(SPARE_USED),$(call spare_case,used_untied,FAIL used spare .* still on a tie net)) \
 	if [ $$status -eq 0 ]; then rm -f $(SPARE_SELFTEST_DIR)/*.def; echo "spare check selftest: pass"; \
 	else echo "spare check selftest: FAIL"; fi; exit $$status
 
@@ -54,5 +59,22 @@ spare-fixture:
 	@python3 checks/spare_damage.py plant --def $(SPARE_FIXTURE_SOURCE) --lef $(SPARE_LEFS) --out $(SPARE_FIXTURE)
 
 .PHONY: spare-check spare-check-selftest spare-fixture
+
+METAL_ECO_START ?=
+METAL_ECO_FINAL ?=
+METAL_ECO_USED ?=
+METAL_ECO_PICTURE ?= $(SPARE_REPORT_DIR)/metal_eco.png
+
+metal-eco-picture:
+	@for file in "$(METAL_ECO_START)" "$(METAL_ECO_FINAL)" "$(METAL_ECO_USED)"; do \
+	  test -n "$$file" -a -f "$$file" || \
+	    { echo "FAIL metal-eco-picture needs METAL_ECO_START, METAL_ECO_FINAL and METAL_ECO_USED ('$$file')"; exit 1; }; \
+	done
+	@mkdir -p $(dir $(METAL_ECO_PICTURE))
+	@$(STREAM_PYTHON) flow/lib/metal_eco_picture.py --start $(METAL_ECO_START) --final $(METAL_ECO_FINAL) \
+	  --lef $(STREAM_LEFS) --used $(METAL_ECO_USED) --out $(METAL_ECO_PICTURE) \
+	  > $(basename $(METAL_ECO_PICTURE)).log 2>&1; status=$$?; cat $(basename $(METAL_ECO_PICTURE)).log; exit $$status
+
+.PHONY: metal-eco-picture
 
 .DEFAULT_GOAL := $(spares_default_goal)
