@@ -4,6 +4,7 @@ include checks/checks.mk
 include checks/views.mk
 include flow/eco.mk
 include flow/grade.mk
+include flow/metal_eco.mk
 include checks/unit.mk
 include checks/spares.mk
 
@@ -95,12 +96,14 @@ RUN_NAME ?= local
 # the checks' self-tests run once, on release 1.0's layout
 SIGNOFF_SELFTESTS ?= view-check-selftest checks-selftest
 
-# release 1.0, the eco of release 1.1 on its final database, and the 937.5 MHz grade of release 1.2
+# release 1.0, the eco of release 1.1 on its final database, the 937.5 MHz grade of release 1.2 and its
+# metal-only eco of release 1.3
 signoff: signoff-layout views
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory signoff-checks
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory grade-signoff
+	$(MAKE) --no-print-directory eco2-signoff
 	$(MAKE) --no-print-directory regfile-saturation regfile-saturation-selftest
 
 signoff-checks: $(FINAL_DEF) $(FINAL_NETLIST)
@@ -136,10 +139,12 @@ ci:
 ci-model:
 	python3 -m unittest discover -s model
 
-# release 1.0, release 1.1's patched copy and the grade of release 1.2, under their own
-# configurations, side by side; the grade has release 1.1's RTL, so its coverage and mutants are 1.1's
-ci-function: eco-source
-	@$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function-1.0 ci-function-1.1 ci-function-1.2
+# release 1.0, release 1.1's patched copy, the grade of release 1.2 and the patched copy of 1.3, under
+# their own configurations, side by side; the grade has release 1.1's RTL, so its coverage and mutants
+# are 1.1's, and the mutants of 1.3 are left to make signoff
+ci-function: eco-source eco2-source
+	@$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function-1.0 ci-function-1.1 ci-function-1.2 \
+	  ci-function-1.3
 
 ci-mutants: eco-source
 	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-mutants-1.0 ci-mutants-1.1
@@ -152,6 +157,9 @@ ci-function-1.1:
 
 ci-function-1.2:
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(THREADS) --only lock,design,bench --out build/ci/grade_function
+
+ci-function-1.3:
+	$(SIGNOFF) run $(ECO2_CONFIG) -j $(THREADS) --only lock,design,bench,coverage --out build/ci/eco2_function
 
 ci-mutants-1.0:
 	$(SIGNOFF_RUN) --only mutants --out build/ci/mutants
@@ -188,5 +196,5 @@ clean: clean-layout
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BENCH_DIR) build/ci
 
 .PHONY: synth sizing eq bench mutants early signoff signoff-checks ci clean $(addprefix ci-,$(CI_STEPS)) \
-  ci-function-1.0 ci-function-1.1 ci-function-1.2 ci-mutants-1.0 ci-mutants-1.1
+  ci-function-1.0 ci-function-1.1 ci-function-1.2 ci-function-1.3 ci-mutants-1.0 ci-mutants-1.1
 .DELETE_ON_ERROR:
