@@ -6,7 +6,9 @@ to R11 come from the review of the first architecture and S1 to S4 from the revi
 T3 come from reading the layout and records of run R2 against the specification. U1 to U8 come from the
 review of release 1.1's change (UNDERFLOW_COUNT), given the requirements, the 1.1 specification and the
 change, before its RTL was written. G1 to G5 come from the review of the plan of release 1.2 (the 937.5 MHz
-grade) and its locked limits, against the requirements and the landed design, before the grade was laid out. The specification carries every fix, the 1.1 ones in the ECO's patch. Bench runs are named by their plusarg, and faults by their name in the sign-off configuration.
+grade) and its locked limits, against the requirements and the landed design, before the grade was laid out. C1 to C6 come from the review of release 1.3's change (SLVERR on a write to ID or CONFIG, and
+the revision in CONFIG[15:8]), given the requirements, the specification and the change, before its RTL
+was written, and M1 to M5 from the review of the plan of its metal-only ECO. The specification carries every fix, the 1.1 ones in the ECO's patch and the 1.3 ones in ``eco/eco2``. Bench runs are named by their plusarg, and faults by their name in the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +231,89 @@ grade) and its locked limits, against the requirements and the landed design, be
      - CI takes the grade as a level: its flow through placement, ``signoff run --early``, the equivalence
        proof of the placed netlist and the floorplan and scan-target check
      - ``make ci`` on a clean clone
+   * - C1
+     - The register table marks STATUS and the counters read-only too, so "a write to a read-only
+       register answers SLVERR" reads as covering a W1C write or a counter clear. The outcome of a write
+       to ID or CONFIG with no strobes, or with only the revision's lane, is not stated
+     - medium
+     - The 1.3 interface names ID and CONFIG ("RO, a write answers SLVERR") and answers SLVERR whatever
+       the strobes, none set included. The write error term ignores the strobes, as the RTL does
+     - ``+test=registers`` of the 1.3 bench (writes to ID and CONFIG with strobes 0x0, 0x2 and 0xF, and
+       writes with no strobe to STATUS and a counter answering OKAY)
+   * - C2
+     - Releases 1.0 to 1.2 of both grades read CONFIG as 0x0000_0010 although 1.0 has no UNDERFLOW_COUNT,
+       so a revision of "0x01 in this release" tells a driver little, and the grade is no longer a drop-in
+       in its register file
+     - medium
+     - The revision numbers the register file's behaviour, shared by both grades, in a table of the 1.3
+       interface, and a driver finds UNDERFLOW_COUNT by reading 0x01C. The integration notes state that
+       the 937.5 MHz grade now differs from the 800 MHz grade in its register file
+     - the 1.3 bench reading CONFIG as exactly 0x0000_0110, and releases 1.0 to 1.2 passing their own
+       benches in ``make signoff``
+   * - C3
+     - The released task for a write and a read in one cycle fails on any write response but OKAY, and
+       two CONFIG checks assume [31:8] zero, so the same-cycle case cannot be tested. No test writes ID
+       first after the AXI4-Lite reset or across one
+     - medium
+     - The bench patch gives that task an expected response, patches the CONFIG checks where they are
+       made, and adds a write to ID as the first access after the reset and across a reset. The 1.3
+       interface states the outcome of a write and a read of ID or CONFIG in one cycle
+     - ``+test=registers`` and ``+test=axil_reset`` of the 1.3 bench, on the RTL and on the final netlist
+   * - C4
+     - The new alias checks set address bits 0, 5, 8 and 11 only, so a revision decode that leaves out
+       bits [7:6] or bit 1 passes the bench, and the plan is proved equal to that faulty RTL
+     - low
+     - The bench reads and writes every single-bit alias of ID and CONFIG (bits 0, 1 and 5 to 11)
+     - faults ``f4_revision_bits_7_6`` and ``f5_revision_bit_1`` of the change's configuration
+   * - C5
+     - The reused address nets drive two scan inputs directly and are routed again, shift hold at FF was
+       +8.0 ps, and a metal-only change can add no hold buffer
+     - low
+     - Every load of the rerouted nets is timed before and after in both modes at SS and FF
+     - ``make eco2-timing`` (``runs/k1_metal_eco.rst``) and the slack check of the change's sign-off
+   * - C6
+     - The 1.3 views keep release 1.2's file names and LEF, so a chip top could pair the 1.2 GDS with the
+       1.3 netlist unnoticed
+     - low
+     - The change's views carry a manifest with the release and a checksum of each file, marked equal to
+       release 1.2's or changed, and the view check compares the LEF with release 1.2's
+     - ``make eco2-manifest`` and the view check of the change's layout
+   * - M1
+     - The power-up bench reads CONFIG under the mask 0xFFFF_FF01 and expects zero, which the revision
+       turns into 0x100, so the 1.3 power-up checks would fail while only the top-level bench was to
+       change
+     - high
+     - The bench patch covers the power-up bench (0x0000_0100 under the same mask), and the 1.3 power-up
+       checks run the patched copy. Releases 1.0 to 1.2 keep the released one
+     - power-up on the 1.3 RTL and final netlist, and the same checks of releases 1.0 to 1.2
+   * - M2
+     - Release 1.1's cone finder misses a register whose next state differs in one of 16,384 random
+       patterns, and would carry whole cones in the synthesis's cell types, which the spares do not have
+     - high
+     - The patch is written by function on named nets of the final netlist, from the spare types alone,
+       each reused net checked over every state of its registers, and proved equal to the patched
+       synthesis before routing. The plan records the spares used per kit
+     - ``make eco2-plan`` and ``make eco2-plan-selftest`` (``runs/k1_metal_eco.rst``)
+   * - M3
+     - A revision term that decodes address bits [4:2] alone returns it at 0x005, 0x024, 0x104 or 0x804,
+       which the released bench never reads, so the ECO would be proved equal to a faulty RTL
+     - medium
+     - The bench patch reads and writes unmapped aliases of ID and CONFIG, and a fault of the change
+       decodes bits [4:2] alone
+     - fault ``f3_revision_alias`` failing ``+test=registers``
+   * - M4
+     - The router moves neighbours and clock trunks whatever their wire type, and lowering the top layer
+       on a routed database stops at old guides, so upper masks cannot be held by router settings. The
+       spares' pins are on M1 and the router starts at M2, so V1 and M2 always change
+     - high
+     - The patch nets are routed in a scratch session with every other net held as special wiring and
+       spliced into the patched DEF. V1 to M4 change and M1 and the masks from V4 up are held, and
+       ``nets_rerouted`` is bounded by the patch's own count of 11
+     - the frozen check with its layers list, the goals of the change, the GDS mask comparison and the
+       clock-tree check at SS and FF
+   * - M5
+     - The plan's proof needs release 1.2's routed netlist, which CI does not build
+     - medium
+     - The proof runs in the ECO stage under ``make signoff``. CI adds the change's lock, design and bench
+       checks with coverage, and the README says what CI leaves out
+     - a timed ``make ci`` on a clean clone

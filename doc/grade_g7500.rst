@@ -8,6 +8,10 @@ map are those of release 1.1, given by the 1.1 specification and interface (the 
 outline, pins and pin order of the 800 MHz grade, so that a chip top can take either grade in the same
 place.
 
+Release 1.3 changes the grade's register file in metal alone on two of its spare gates: a write to ID or
+CONFIG answers SLVERR, and CONFIG[15:8] reads the revision 0x01. From release 1.3 on, the grade differs
+from the 800 MHz grade in its register file (``doc/integration.rst``, section "Release 1.3").
+
 Clocks and port budgets
 -----------------------
 

@@ -257,3 +257,44 @@ every PE and beside the macros, with one more amid the register file, the loader
 accumulator, so no functional cell lies more than 17.6 um from a spare gate (run R8). They take no part in
 the scan chains or the clock tree, and they hold no flop. An ECO reconnects a kit's pins from its tie
 net to the new logic, and must keep any unused input tied.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the register file of the 937.5 MHz grade in metal alone, on two of its spare gates.
+The 800 MHz grade keeps release 1.1's register file, so the two grades now differ there, while their pins,
+outline and every other behaviour stay the same. The 1.3 interface is ``doc/interface.rst`` with the
+patches of ``eco/eco1`` and ``eco/eco2`` (``make eco2-source`` writes it to
+``build/g7500_eco2/src/doc``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - 937.5 MHz grade, release 1.3
+     - Releases 1.0 to 1.2, both grades
+   * - Write to ID (0x000) or CONFIG (0x004)
+     - SLVERR whatever the strobes, and ignored
+     - OKAY, ignored
+   * - CONFIG
+     - 0x0000_0110: revision 0x01 in [15:8], 16 PEs in [7:0]
+     - 0x0000_0010: zero in [15:8]
+   * - Every other access
+     - as in release 1.1
+     - as in release 1.1 (release 1.0 answers SLVERR at 0x01C)
+
+A driver reads CONFIG[15:8] to know which write response to expect, and probes 0x01C for
+UNDERFLOW_COUNT, since revision 0x00 covers releases with and without it. A chip-level register test that
+writes every register and expects OKAY must expect SLVERR at ID and CONFIG on this grade.
+
+The same as in release 1.2 of the grade: every cell and its place, spare gates, ties, taps and fill
+included, the clock tree, the outline, the 292 pins and the LEF, the power grid, the masks M1 and V4 to
+M9 with their vias, the constraints and the port budgets. Masks V1, M2, V2, M3, V3 and M4 change, because
+11 nets are routed again between M2 and M4 (``runs/k1_metal_eco.rst``). The GDS, netlist, SPEF and
+timing models are new files under the names of release 1.2's, so they must not be mixed with release
+1.2's: ``make eco2-layout`` writes them to ``build/g7500_eco2/views/`` with ``manifest.txt``, which gives
+the release, the checksum of each file and whether it equals release 1.2's.
+
+The ECO used ``spare_4_ao22`` and ``spare_75_oai21``. The other 551 spare gates of the 79 kits are left,
+every kit keeps at least six of its seven gates, and no functional cell lies more than 17.6 um from a free
+spare gate. Kit 4 has no free AO22 and kit 75 no free OAI21 any more.

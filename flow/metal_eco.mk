@@ -167,7 +167,7 @@ eco2-checks:
 	$(eco2_make) spare-check spare-check-selftest SPARE_DEF=$(ECO2_FINAL_DEF) SPARE_USED=$(ECO2_USED) \
 	  SPARE_REPORT_DIR=$(ECO2_LAYOUT_DIR)/reports/spares || status=1; \
 	$(MAKE) --no-print-directory eco2-plan-selftest || status=1; \
-	$(MAKE) --no-print-directory eco2-timing || status=1; \
+	$(MAKE) --no-print-directory eco2-timing eco2-timing-selftest || status=1; \
 	$(MAKE) --no-print-directory regfile-saturation regfile-saturation-selftest REGFILE_RTL=$(ECO2_SRC)/rtl/axil_regfile.sv \
 	  REGFILE_DIR=$(ECO2_DIR)/checks/regfile || status=1; \
 	$(MAKE) --no-print-directory metal-eco-picture METAL_ECO_START=$(GRADE_LAYOUT_DIR)/phmm_engine.final.def \
@@ -181,17 +181,30 @@ eco2-checks:
 ECO2_TIMING_DIR := $(ECO2_DIR)/checks/timing_compare
 ECO2_TIMING_ENDS := 'u_axil_regfile.bresp_error_q*/D' 'u_axil_regfile.rdata_q?8?*/D' \
   'u_axil_regfile.write_address_q?2?*/SI' 'u_axil_regfile.write_data_q?1?*/SI'
-eco2_slack = $(call layout_session,$(1)/phmm_engine.final.def,$(if $(filter func,$(3)),$(GRADE_SDC),$(LAYOUT_SHIFT_SDC)),$(4),$(ECO2_TIMING_DIR)/$(2)/$(3)_$(4),CHECK_SPEF=$(1)/phmm_engine.$(if $(filter SS,$(4)),slow,fast).spef,checks/endpoint_slack.tcl) > /dev/null 2>&1
+eco2_slack = $(call layout_session,$(1)/phmm_engine.final.def,$(if $(filter func,$(3)),$(GRADE_SDC),$(LAYOUT_SHIFT_SDC)),$(4),$(ECO2_TIMING_DIR)/$(2)/$(3)_$(4),CHECK_SPEF=$(1)/phmm_engine.$(if $(filter SS,$(4)),slow,fast).spef,checks/endpoint_slack.tcl)
 
 eco2-timing: override THREADS = 2
 eco2-timing:
 	@rm -rf $(ECO2_TIMING_DIR) && mkdir -p $(ECO2_TIMING_DIR)/before $(ECO2_TIMING_DIR)/after
-	@$(foreach mode,func shift,( $(call eco2_slack,$(GRADE_LAYOUT_DIR),before,$(mode),SS) ) & \
-	  ( $(call eco2_slack,$(GRADE_LAYOUT_DIR),before,$(mode),FF) ) & ( $(call eco2_slack,$(ECO2_LAYOUT_DIR),after,$(mode),SS) ) & \
-	  ( $(call eco2_slack,$(ECO2_LAYOUT_DIR),after,$(mode),FF) ) & wait;)
+	@$(foreach mode,func shift,( $(call eco2_slack,$(GRADE_LAYOUT_DIR),before,$(mode),SS) ) > /dev/null 2>&1 & \
+	  ( $(call eco2_slack,$(GRADE_LAYOUT_DIR),before,$(mode),FF) ) > /dev/null 2>&1 & \
+	  ( $(call eco2_slack,$(ECO2_LAYOUT_DIR),after,$(mode),SS) ) > /dev/null 2>&1 & \
+	  ( $(call eco2_slack,$(ECO2_LAYOUT_DIR),after,$(mode),FF) ) > /dev/null 2>&1 & wait;)
 	@python3 checks/slack_compare.py --before $(ECO2_TIMING_DIR)/before --after $(ECO2_TIMING_DIR)/after \
 	  --ends $(ECO2_TIMING_ENDS) > $(ECO2_LAYOUT_DIR)/reports/eco2_timing.rpt; status=$$?; \
 	  cat $(ECO2_LAYOUT_DIR)/reports/eco2_timing.rpt; exit $$status
+
+# a copy of the grade's slack with one hold end at 3 ps must fail
+eco2-timing-selftest:
+	@test -f $(ECO2_TIMING_DIR)/before/func_FF.rpt || { echo "FAIL run make eco2-timing first"; exit 1; }
+	@rm -rf $(ECO2_TIMING_DIR)/selftest && mkdir -p $(ECO2_TIMING_DIR)/selftest
+	@cp $(ECO2_TIMING_DIR)/before/*.rpt $(ECO2_TIMING_DIR)/selftest/
+	@sed -i '0,/^min /s/^min [0-9.-]*/min 3.00/' $(ECO2_TIMING_DIR)/selftest/func_FF.rpt
+	@if python3 checks/slack_compare.py --before $(ECO2_TIMING_DIR)/before --after $(ECO2_TIMING_DIR)/selftest \
+	  > $(ECO2_TIMING_DIR)/selftest/compare.rpt; then echo "FAIL the slack compare passed 3 ps of hold"; exit 1; fi
+	@grep -m1 "^FAIL hold in func at FF is 3.0 ps" $(ECO2_TIMING_DIR)/selftest/compare.rpt | sed 's/^/  caught: /' | grep . \
+	  || { echo "FAIL no hold failure reported"; exit 1; }
+	@echo "slack compare selftest: pass"
 
 # every mask of the change's GDS against the grade's, merged: the held ones must be equal. This
 # stands in for the frozen check's M1 item, which counts a new V1 via as an M1 change although its
@@ -225,7 +238,11 @@ eco2-masks-selftest:
 # the views with their checksums, and which of them equal release 1.2's
 eco2-manifest:
 	@cd $(ECO2_VIEWS_DIR) && for view in $$(ls | grep -v -e manifest -e views.sdc | sort); do \
-	  if cmp -s $$view $(abspath $(GRADE_VIEWS_DIR))/$$view; then same="equal to release 1.2"; else same="changed"; fi; \
+	  reference=$(abspath $(GRADE_VIEWS_DIR))/$$view; \
+	  if cmp -s $$view $$reference; then same="equal to release 1.2"; \
+	  elif [ "$$(sort $$view | sha256sum)" = "$$(sort $$reference | sha256sum)" ]; then \
+	    same="release 1.2's lines in another order"; \
+	  else same="changed"; fi; \
 	  echo "$$(sha256sum $$view | cut -c1-64)  $$view  $$same"; \
 	done > manifest.new && { echo "release 1.3 $(ECO2_NAME) views"; cat manifest.new; } > manifest.txt && rm manifest.new
 	@cat $(ECO2_VIEWS_DIR)/manifest.txt
@@ -237,6 +254,6 @@ clean-eco2:
 	rm -rf $(ECO2_DIR) $(ECO2_SIGNOFF_OUT)
 
 .PHONY: eco2-source eco2-bench eco2-synth eco2-plan eco2-plan-selftest eco2-layout eco2-signoff eco2-checks \
-  eco2-timing eco2-masks eco2-masks-selftest eco2-manifest eco2-release clean-eco2
+  eco2-timing eco2-timing-selftest eco2-masks eco2-masks-selftest eco2-manifest eco2-release clean-eco2
 
 .DEFAULT_GOAL := $(metal_eco_default_goal)

@@ -82,3 +82,29 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 11
+
+# faults of the change, each planted in the patched copy
+[[fault]]
+name = "f1_config_write_okay"
+patch = "eco/eco2/faults/f1_config_write_okay.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+name = "f2_revision_lane"
+patch = "eco/eco2/faults/f2_revision_lane.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+name = "f3_revision_alias"
+patch = "eco/eco2/faults/f3_revision_alias.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+name = "f4_revision_bits_7_6"
+patch = "eco/eco2/faults/f4_revision_bits_7_6.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+name = "f5_revision_bit_1"
+patch = "eco/eco2/faults/f5_revision_bit_1.patch"
+fails = "bench:run/test=registers"
