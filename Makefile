@@ -141,13 +141,13 @@ ci-model:
 
 # release 1.0, release 1.1's patched copy, the grade of release 1.2 and the patched copy of 1.3, under
 # their own configurations, side by side; the grade has release 1.1's RTL, so its coverage and mutants
-# are 1.1's, and the mutants of 1.3 are left to make signoff
+# are 1.1's
 ci-function: eco-source eco2-source
 	@$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function-1.0 ci-function-1.1 ci-function-1.2 \
 	  ci-function-1.3
 
-ci-mutants: eco-source
-	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-mutants-1.0 ci-mutants-1.1
+ci-mutants: eco-source eco2-source
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target ci-mutants-1.0 ci-mutants-1.1 ci-mutants-1.3
 
 ci-function-1.0:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage --out build/ci/function
@@ -166,6 +166,9 @@ ci-mutants-1.0:
 
 ci-mutants-1.1:
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --only mutants --out build/ci/eco_mutants
+
+ci-mutants-1.3:
+	$(SIGNOFF) run $(ECO2_CONFIG) -j $(THREADS) --only mutants --out build/ci/eco2_mutants
 
 ci-synth: synth
 
@@ -196,5 +199,5 @@ clean: clean-layout
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BENCH_DIR) build/ci
 
 .PHONY: synth sizing eq bench mutants early signoff signoff-checks ci clean $(addprefix ci-,$(CI_STEPS)) \
-  ci-function-1.0 ci-function-1.1 ci-function-1.2 ci-function-1.3 ci-mutants-1.0 ci-mutants-1.1
+  ci-function-1.0 ci-function-1.1 ci-function-1.2 ci-function-1.3 ci-mutants-1.0 ci-mutants-1.1 ci-mutants-1.3
 .DELETE_ON_ERROR:
