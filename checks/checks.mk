@@ -160,10 +160,14 @@ PE_TABLE_DOC ?= doc/timing_pe.rst
 PE_TABLE_NOTES ?= doc/timing_pe_notes.rst.in
 PE_TABLE_ORIGIN ?=
 RUN_NAME ?=
-# the commit checked out; the run's own record of runs/signoff.csv does not make it dirty
-COMMIT ?= $(shell commit=$$(git rev-parse --short=7 HEAD); \
-  if git status --porcelain --untracked-files=no -- . ':(exclude)runs/signoff.csv' | grep -q .; then \
-  commit=$$commit-dirty; fi; echo $$commit)
+# the commit checked out when the first make started, "-dirty" if a tracked file differed from it then.
+# It is taken once and handed to every sub-make, since a run writes tracked files of its own
+# (runs/signoff.csv by --record, doc/timing_pe.rst by the first per-PE table) before its later tables.
+ifndef COMMIT
+COMMIT := $(shell commit=$$(git rev-parse --short=7 HEAD); \
+  if git status --porcelain --untracked-files=no | grep -q .; then commit=$$commit-dirty; fi; echo $$commit)
+endif
+export COMMIT
 
 pe-table: pe-timing-selftest
 	@$(call need,$(CHECK_DEF))
