@@ -41,3 +41,17 @@ phmm_engine_g7500,setup_slack_ns,0.047499
 phmm_engine_g7500,synth_cells,46259
 phmm_engine_g7500,timed_endpoints,38850
 phmm_engine_g7500,wire_length_um,350037
+phmm_engine_g7500_eco2,bench_bound_pct,91.4
+phmm_engine_g7500_eco2,cell_area_um2,8074.24
+phmm_engine_g7500_eco2,core_area_um2,26761.9
+phmm_engine_g7500_eco2,die_area_um2,26873.9
+phmm_engine_g7500_eco2,excepted_endpoints,4
+phmm_engine_g7500_eco2,exceptions,4
+phmm_engine_g7500_eco2,hold_slack_ns,0.007923
+phmm_engine_g7500_eco2,max_delays_ns,1.0666
+phmm_engine_g7500_eco2,period_ns,1.0666
+phmm_engine_g7500_eco2,power_mw,64.7715
+phmm_engine_g7500_eco2,setup_slack_ns,0.047499
+phmm_engine_g7500_eco2,synth_cells,45955
+phmm_engine_g7500_eco2,timed_endpoints,38850
+phmm_engine_g7500_eco2,wire_length_um,350055
