@@ -156,13 +156,16 @@ pe-timing-selftest:
 # the delete loop of every PE at SS and FF, one session each, merged into a document
 CHECK_SPEF_SS ?= $(CHECK_SPEF)
 CHECK_SPEF_FF ?= $(CHECK_SPEF)
-PE_TABLE_DOC ?= doc/timing_pe.rst
+# written into the build, like the other layouts' tables; doc/timing_pe.rst is the committed copy of
+# release 1.0's. Written into doc/, it changed a tracked file that the sources' copies of releases 1.1
+# and 1.3 take in, so that a later run extracted and synthesized them again.
+PE_TABLE_DOC ?= $(LAYOUT_DIR)/reports/timing_pe.rst
 PE_TABLE_NOTES ?= doc/timing_pe_notes.rst.in
 PE_TABLE_ORIGIN ?=
 RUN_NAME ?=
 # the commit checked out when the first make started, "-dirty" if a tracked file differed from it then.
 # It is taken once and handed to every sub-make, since a run writes tracked files of its own
-# (runs/signoff.csv by --record, doc/timing_pe.rst by the first per-PE table) before its later tables.
+# (runs/signoff.csv by --record) before its later tables.
 ifndef COMMIT
 COMMIT := $(shell commit=$$(git rev-parse --short=7 HEAD); \
   if git status --porcelain --untracked-files=no | grep -q .; then commit=$$commit-dirty; fi; echo $$commit)
@@ -171,7 +174,7 @@ export COMMIT
 
 pe-table: pe-timing-selftest
 	@$(call need,$(CHECK_DEF))
-	@mkdir -p $(TIMING_DIR)
+	@mkdir -p $(TIMING_DIR) $(dir $(PE_TABLE_DOC))
 	@status=0; \
 	( $(call layout_session,$(CHECK_DEF),$(CHECK_SDC),SS,$(TIMING_DIR)/pe_SS,CHECK_SPEF=$(CHECK_SPEF_SS),checks/pe_timing.tcl) ) || status=1; \
 	( $(call layout_session,$(CHECK_DEF),$(CHECK_SDC),FF,$(TIMING_DIR)/pe_FF,CHECK_SPEF=$(CHECK_SPEF_FF),checks/pe_timing.tcl) ) || status=1; \
