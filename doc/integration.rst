@@ -288,8 +288,9 @@ UNDERFLOW_COUNT, since revision 0x00 covers releases with and without it. A chip
 writes every register and expects OKAY must expect SLVERR at ID and CONFIG on this grade.
 
 The same as in release 1.2 of the grade: every cell and its place, spare gates, ties, taps and fill
-included, the clock tree, the outline, the 292 pins and the LEF, the power grid, the masks M1 and V4 to
-M9 with their vias, the constraints and the port budgets. Masks V1, M2, V2, M3, V3 and M4 change, because
+included, the clock tree, the outline, the 292 pins, the power grid, the masks V0, M1 and V4 to M9 with
+their vias, the constraints of both modes (byte for byte) and the port budgets. The LEF holds release
+1.2's lines, with the supply pins' shapes listed in another order after the DEF's round trip. Masks V1, M2, V2, M3, V3 and M4 change, because
 11 nets are routed again between M2 and M4 (``runs/k1_metal_eco.rst``). The GDS, netlist, SPEF and
 timing models are new files under the names of release 1.2's, so they must not be mixed with release
 1.2's: ``make eco2-layout`` writes them to ``build/g7500_eco2/views/`` with ``manifest.txt``, which gives
@@ -298,3 +299,9 @@ the release, the checksum of each file and whether it equals release 1.2's.
 The ECO used ``spare_4_ao22`` and ``spare_75_oai21``. The other 551 spare gates of the 79 kits are left,
 every kit keeps at least six of its seven gates, and no functional cell lies more than 17.6 um from a free
 spare gate. Kit 4 has no free AO22 and kit 75 no free OAI21 any more.
+
+Timing at the top is release 1.2's to within the re-extraction of the 11 nets: R9 gave setup +47.5 ps at
+SS and hold +7.9 ps at FF in sign-off, as for release 1.2, and the view check read the new timing models
+at a top within 1.21 ps (SS) and 0.85 ps (FF) of the block (``runs/r9_signoff.rst``). The block's
+sign-off of release 1.3 ended SIGNOFF OPEN, not PASS, on one item: the sign-off command counts each new
+V1 via as a change of the M1 mask, which the mask comparison shows unchanged (``signoff/pending``).

@@ -39,6 +39,11 @@ T4    (tree)    grade, spares spread    routed, flow        +47.3     0        +
 G4    (tree)    T4's layout             sign-off, FAIL rec  +47.5     0        +7.9       0         0      8,074      56,844
 R8    2fb707e   1.0, 1.1 ECO, grade     sign-off, PASS      +47.5     0        +7.9       0         0      8,074      56,844
 RL3   c260673   R8's build, grade       release, PASS       +47.5     0        +7.9       0         0      8,074      56,844
+K1    (tree)    1.3 ECO on 1.2's DEF    sign-off, no bench  +47.5     0        +7.9       -         0      8,074      56,844
+K2    (tree)    K1's layout, bench      function groups     -         -        -          -         -      -          -
+R9    704fe38   1.0 to 1.3, clean       1.3 OPEN frozen     +47.5     0        +7.9       0         0      8,074      56,844
+R9b   e03c94c   R9's build, own checks  own checks, pass    +47.5     0        +7.9       0         0      8,074      56,844
+RL4   e03c94c   R9's build, 1.3         release, FAIL frz   +47.5     0        +7.9       0         0      8,074      56,844
 ====  ========  ======================  ==================  ========  =======  =========  ========  =====  =========  ======
 
 S1 and P1 ran on RTL that had not landed yet, so they name no commit; S1's row gives its N = 16 figures.
@@ -61,6 +66,12 @@ the open extractor's parasitics of the routed stage, hold the worst at FF over b
 its ECO by the router's own extraction) and their cells at the clock tree stage; T0 and T1b stopped at
 placement. G4 was sign-off on T4's layout. R8's
 figures in this row are the grade's; those of releases 1.0 and 1.1 equal R4's and R6's.
+From K1 on, the rows are those of release 1.3, the metal-only ECO of the grade. K1 ran the ECO and the
+sign-off command's logic, timing, layout and deck checks in the working tree on commit 3299017 with the
+change's files; K2 ran its function groups (lock, design, bench, coverage, mutants, gate simulation,
+power, IR drop and faults) on K1's layout. R9's figures in this row are release 1.3's; those of releases
+1.0, 1.1 and 1.2 came out equal to R8's. R9b ran only the own checks of the grade and of 1.3 on R9's build
+after the fix of the per-PE tables' commit.
 
 Records
 -------
@@ -88,6 +99,11 @@ Records
 - Sign-off of release 1.2 (``r8_signoff.rst``): G4, which failed only on the missing record, R8, which gave
   SIGNOFF PASS for all three configurations, and the release run RL3.
 
-``signoff.csv`` holds the main figures of releases 1.0 and 1.1 from R6 and of the grade from R8, written
+- The metal-only ECO of release 1.3 (``k1_metal_eco.rst``): its patch plan, proof, routing, masks and K1.
+- Sign-off of release 1.3 (``r9_signoff.rst``): K2, R9, which gave SIGNOFF PASS for releases 1.0 to 1.2
+  and SIGNOFF OPEN for 1.3 on the frozen check's tool row, R9b and the release run RL4.
+
+``signoff.csv`` holds the main figures of releases 1.0 and 1.1 from R6, of the grade from R8 and of
+release 1.3 from R9, written
 by the sign-off command's ``--record`` (those of release 1.0 equal R4's). Later runs are held to them
 within 2%.

@@ -7,7 +7,8 @@ reference model in `model/`. Pairs and cost tables arrive on a 128-bit AXI4-Stre
 32-bit valid/ready output, and an AXI4-Lite register file runs on a 400 MHz clock divided from the 800 MHz
 core clock. It is a flat hard macro of 207.36 by 129.6 um in ASAP7 with eight SRAMs, for a chip top that
 arrays 32 copies. Release 1.2 adds a grade of the same block for a 937.5 MHz core clock, on the same
-outline and pins (section "Release 1.2").
+outline and pins (section "Release 1.2"), and release 1.3 changes that grade's register file in metal
+alone (section "Release 1.3").
 
 ![Floorplan of phmm_engine](doc/images/phmm_engine_overview.png)
 
@@ -195,7 +196,8 @@ levels and faults not applicable and the record check passing against R8's figur
 
 `make grade-layout` writes the grade's hand-off views to `build/g7500/views/`, in the form and under the
 names of release 1.0's (`doc/integration.rst`, section "The 937.5 MHz grade"). Its per-PE table is
-`doc/timing_pe_g7500.rst`, a copy of the one that R8 wrote to `build/g7500/layout/reports/timing_pe.rst`.
+`doc/timing_pe_g7500.rst`, a copy of the one that R9b wrote to `build/g7500/layout/reports/timing_pe.rst`
+(equal to R8's table but for the run and commit it names).
 
 Open or thin in release 1.2, none of which misses a target:
 
@@ -214,18 +216,99 @@ Open or thin in release 1.2, none of which misses a target:
 - The register-file unit test drives the module's clocks and events from its own testbench and forces each
   counter near all ones, so only the last increments are real.
 
+## Release 1.3
+
+Release 1.3 changes the register file of the 937.5 MHz grade in metal alone, on two of its spare gates,
+because the grade's base layers are now treated as taped out. A write to ID or CONFIG answers SLVERR and
+is ignored, so a driver that writes one by mistake sees the error, and CONFIG[15:8] reads the revision
+0x01, so a driver can tell release 1.3 from the earlier ones, which read zero there. The 800 MHz grade
+keeps release 1.1's register file, and releases 1.0 to 1.2 are unchanged and signed off again. The RTL,
+bench, document and fault changes are patches in `eco/eco2` over release 1.1's copy (`make eco2-source`
+writes them to `build/g7500_eco2/src`), and the 1.3 interface is the interface with both patch sets. The
+change and its plan were reviewed before the RTL was written (rows C1 to C6 and M1 to M5 of
+`doc/design_review.rst`).
+
+![The change over the grade's layout](doc/images/phmm_engine_g7500_eco2_changes.png)
+
+The patch is written by function on named nets of release 1.2's final netlist (`eco/eco2/spare_patch.json`):
+an AO22 of kit 4 makes the write error "not mapped, or address bits [4:3] zero", and an OAI21 of kit 75
+selects read-data bit 8 for ID or CONFIG out of reset. Each reused net was checked over every state of its
+registers, and the patched netlist was proved equal to the patched RTL's synthesis before routing. The 11
+nets that the patch touches were routed in a scratch session with every other net held and spliced into
+the patched DEF, so every cell, the clock tree and every other wire are release 1.2's
+(`runs/k1_metal_eco.rst`). The picture shows the two spares used (magenta) and the nets rerouted, with
+the layers they took.
+
+Masks V1, M2, V2, M3, V3 and M4 change: the spares' pins are on M1 and the router reaches them from M2,
+and two reused nets (a branch of the AXI4-Lite reset tree and the ID select) had M4 wires that were
+routed again. M1, V0 and every mask from V4 up, M8, M9 and their vias included, are release 1.2's, and
+`make eco2-masks` compares the merged masks of both GDS files to show it. Two of 553 spare gates are
+used (`spare_4_ao22`, `spare_75_oai21`), and 551 are left in the 79 kits.
+
+Run R9 (`make signoff` with `--record` on a clean clone of 704fe38, `runs/r9_signoff.rst`) built all four
+configurations from committed files and signed off releases 1.0, 1.1 and 1.2 again (SIGNOFF PASS, their
+figures unchanged). Release 1.3 ended SIGNOFF OPEN: 29 checks passed, and the one open item is the frozen
+check's M1 item, a `tool:` row of `signoff/pending` (below). The release run RL4
+(`signoff run signoff/phmm_engine_g7500_eco2.toml --release` on R9's build at e03c94c) ended
+`SIGNOFF FAIL ... failed: frozen` with 30 checks passed, since a release run allows no open item, so
+release 1.3 is not signed off. Every own check passed on all four layouts in R9, and again on the grade
+and release 1.3 in R9b, whose per-PE tables name the commit checked out.
+
+| Target | Limit | Release 1.3 | Run, commit |
+| --- | --- | --- | --- |
+| Cells and places, fill, taps and ties included | release 1.2's (metal only) | 0 added, removed, resized or moved; frozen base layers, ports, pins, pin order, outline and clock tree equal to release 1.2's final DEF | R9, 704fe38 |
+| Nets rerouted | at most 11, from the plan | 11 | R9, 704fe38 |
+| Masks | M1, M8, M9, their vias and every layer above the patch's highest held | V1, M2, V2, M3, V3 and M4 changed; V0, M1 and V4 to V9, M5 to M9 equal to release 1.2's by the mask comparison; the sign-off command's M1 item open (see below) | R9, 704fe38 |
+| Equivalence | the plan equals the patched RTL's synthesis before routing; the final netlist equals the 1.3 RTL | proved before routing; equiv and rtl pass | R9, 704fe38 |
+| Core clock, setup at SS with 5% OCV and 38 ps uncertainty | 1.0666 ns | +47.5 ps in sign-off, as release 1.2 | R9, 704fe38 |
+| Changed registers on `axil_clk` (2.1332 ns) | setup at SS, hold at FF | `bresp_error_q` +1,755.8 ps setup, +39.1 ps hold (46.0 before); `rdata_q[8]` +1,540.8 ps, +27.3 ps (open extractor) | R9, 704fe38 |
+| Hold at FF, 8 ps uncertainty | met, aim 5 ps beyond | +7.9 ps functional, +8.0 ps in scan shift; +19.7 ps at SS | R9, 704fe38 |
+| Delete loop of every PE | met, no exception | worst setup +47.3 ps at SS (PE 7), worst hold +33.4 ps at FF (PE 2) | R9b on R9's layout, e03c94c |
+| Clock insertion delay | 350 ps (clk), 420 ps (axil_clk) | 267 to 333 ps (clk) and 294 to 296 ps (axil_clk) at SS | R9, 704fe38 |
+| Clock skew | 80 ps | 58.3 ps in sign-off | R9, 704fe38 |
+| Cycle bound | at most 100% | 91.4% on the workload run | R9, 704fe38 |
+| Placed cells | about 50,000 | 56,844 | R9, 704fe38 |
+| Spare cells | - | 2 of 553 used, 551 free, no functional cell more than 17.6 um from a free spare gate | R9, 704fe38 |
+| SLVT share | at most 28% | 2.46% (1,396 cells) | R9, 704fe38 |
+| Static IR drop | 3% a rail | 1.14% on VDD (estimate) | R9, 704fe38 |
+| Power on the workload | - | 64.8 mW, estimate | R9, 704fe38 |
+| Scan | 8 chains, shift at 100 MHz | 8 chains of 1,162 flops in release 1.2's order, each shifts its pattern through | R9, 704fe38 |
+| DRC, LVS | no class of error beyond a stock block's; clean | 0 markers beyond a stock block's; clean (metal traced, SRAMs as black boxes) | R9, 704fe38 |
+| Coverage, mutants, faults | 90% of lines and branches; mutants; faults of the change | 100% of lines, 99.8% of branches; 100% of mutants and of control mutants killed; 5 of 5 faults caught | R9, 704fe38 |
+
+`make eco2-layout` writes the hand-off views to `build/g7500_eco2/views/`, under release 1.2's names and
+with `manifest.txt`, which gives the release and each file's checksum and says whether it equals release
+1.2's (`doc/integration.rst`, section "Release 1.3"). Its per-PE table is `doc/timing_pe_g7500_eco2.rst`, a copy
+of the one that R9b wrote to `build/g7500_eco2/layout/reports/timing_pe.rst`.
+
+Open or thin in release 1.3:
+
+- The sign-off command's frozen check fails its M1 item on every new V1 via, because it files a via under
+  its bottom layer, although the via's M1 enclosure lies on the cell's own pin and the merged M1 mask is
+  unchanged. No metal-only change of these spares can pass that item, since their pins are on M1. It is a
+  `tool:` row of `signoff/pending`, and `make eco2-masks` stands in for it. The change's sign-off therefore
+  ends OPEN, not PASS, and its `--release` run cannot pass while the row is open.
+- M4 and V3 change as well as V1 to M3, because a reused net is routed whole. A route that adds only a
+  branch to a held net would keep them, and the router cannot end a route on a held wire.
+- The checks of a write to ID across an AXI4-Lite reset have no fault of their own, so they have not been
+  seen to fail.
+- The spare kits hold no flop, and kit 4 has no free AO22 and kit 75 no free OAI21 any more.
+- Everything open for release 1.2 stays.
+
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's unit tests, the sign-off command's lock,
-design and bench checks of all three configurations (release 1.0, the 1.1 copy and the 937.5 MHz grade,
-whose bench runs at 1.0666 ns) with coverage and mutants of the first two (the grade's RTL is the 1.1
-copy), synthesis, the layout flow through placement, the early constraint and tap check on the placed DEF,
+design and bench checks of all four configurations (release 1.0, the 1.1 copy, the 937.5 MHz grade, whose
+bench runs at 1.0666 ns, and the 1.3 copy of the grade) with coverage and mutants of all but the grade
+(the grade's RTL is the 1.1 copy), synthesis, the layout flow through placement, the early constraint and tap check on the placed DEF,
 equivalence of the placed netlist with the RTL, the floorplan check, the own checks' selftests and the
 register file's saturation test. The grade is then taken as a level of its own: its synthesis, its flow
 through placement on its floorplan, `signoff run --early` on that DEF, the proof of the placed netlist
 against its RTL, and the floorplan and scan-target check. The run ends with a line that counts the steps
 and took 19.0 minutes on a clean clone of the release commit 7e10da4 (11 passed, 0 failed). `.ci/run` calls it. `make signoff` runs outside
-CI; what CI leaves to it is the grade's layout after placement, its sign-off and its own checks.
+CI; what CI leaves to it is the grade's layout after placement, its sign-off and its own checks, and all of
+release 1.3 but its lock, design, bench, coverage and mutants checks: its faults, the patch plan and its proof (which need release 1.2's routed netlist, which CI does not build), the ECO's
+layout, its sign-off and its own checks.
 
 | Target | What it does |
 | --- | --- |
@@ -238,9 +321,9 @@ CI; what CI leaves to it is the grade's layout after placement, its sign-off and
 | `make final` | clock tree, routing, extraction, the ECO stage, the GDS and the pictures into `build/layout/` |
 | `make views` | hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes) into `build/views/` |
 | `make view-check` | the views read back at a top with one instance of the block |
-| `make pe-table` | the per-PE delete-loop table, `doc/timing_pe.rst` |
+| `make pe-table` | the per-PE delete-loop table, in `build/layout/reports/timing_pe.rst` (`doc/timing_pe.rst` is R4's copy) |
 | `make correlation` | the flow's slack against a sign-off run's on the worst endpoints |
-| `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the own checks, for release 1.0, the ECO of release 1.1 and the 937.5 MHz grade |
+| `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the own checks, for release 1.0, the ECO of release 1.1, the 937.5 MHz grade and its metal-only ECO of release 1.3 |
 | `make eco-source` | the 1.1 copy of the sources, with the patches of `eco/eco1`, in `build/eco1/src/` |
 | `make eco-bench` | all twelve testbench runs of release 1.1 in the simulator |
 | `make eco-layout` | the ECO of release 1.1 on release 1.0's final database, its views and pictures, into `build/eco1/` |
@@ -253,9 +336,16 @@ CI; what CI leaves to it is the grade's layout after placement, its sign-off and
 | `make path-classes CHECK_DEF=...` | the worst path of each class, setup at SS or hold at FF |
 | `make spare-check SPARE_DEF=...` | count, isolation and spread of the spare cells in a DEF |
 | `make regfile-saturation` | the register file of 1.1 alone, each event counter brought to all ones and cleared |
+| `make eco2-source` | the 1.3 copy of the sources, release 1.1's with the patches of `eco/eco2`, in `build/g7500_eco2/src/` |
+| `make eco2-bench` | all twelve testbench runs of release 1.3 in the simulator |
+| `make eco2-plan` | the patch plan on the grade's final netlist and its proof against the 1.3 synthesis |
+| `make eco2-layout` | the metal-only ECO on the grade's final database, its views and pictures, into `build/g7500_eco2/` |
+| `make eco2-signoff` | the sign-off command and the own checks on the ECO's layout |
+| `make eco2-masks` | the ECO's GDS against release 1.2's, mask by mask |
+| `make eco2-timing` | endpoint slack of release 1.2 and 1.3 in both modes at SS and FF |
 
-`make signoff RUN_NAME=R8 SIGNOFF_FLAGS=--record THREADS=8` is the form that made run R8 (R6 for releases 1.0
-and 1.1, R4 for release 1.0 alone).
+`make signoff RUN_NAME=R9 SIGNOFF_FLAGS=--record THREADS=8` is the form that made run R9 (R8 for releases 1.0
+to 1.2, R6 for releases 1.0 and 1.1, R4 for release 1.0 alone).
 
 The project needs the machine's `signoff` command (version 1.6 or later), which is its sign-off, and the
 synthesis, simulation, layout and equivalence tools named in `tools/README.rst`, together with OpenROAD,
@@ -265,7 +355,7 @@ Verilator, KLayout, make and Python 3. The ASAP7 platform is read from `$FLOW_HO
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification, interface, design review table, integration notes, the 937.5 MHz grade, per-PE timing reports of 1.0, 1.1 and the grade |
+| `doc/` | specification, interface, design review table, integration notes, the 937.5 MHz grade, per-PE timing reports of 1.0, 1.1, the grade and 1.3 |
 | `model/` | bit-exact reference model, vector generator, unit tests |
 | `rtl/` | SystemVerilog, one module per file, and the SRAM models |
 | `tb/` | the top-level testbench, the power-up and scan shift benches |
@@ -273,8 +363,8 @@ Verilator, KLayout, make and Python 3. The ASAP7 platform is read from `$FLOW_HO
 | `constraints/` | SDC of the modes `func` and `shift`, and the grade's `func` SDC |
 | `flow/` | layout scripts and their make rules |
 | `checks/` | the project's own checks |
-| `designs/` | design descriptions of release 1.0, the 1.1 copy and the 937.5 MHz grade |
-| `signoff/` | sign-off configurations of release 1.0, the 1.1 ECO and the 937.5 MHz grade, locked limits, open items |
-| `eco/` | release 1.1 as patches on the released sources, and the faults of the change |
+| `designs/` | design descriptions of release 1.0, the 1.1 copy, the 937.5 MHz grade and its 1.3 copy |
+| `signoff/` | sign-off configurations of release 1.0, the 1.1 ECO, the 937.5 MHz grade and its 1.3 ECO, locked limits, open items |
+| `eco/` | releases 1.1 and 1.3 as patches on the released sources, the faults of each change, and the 1.3 patch plan |
 | `runs/` | run table and run records |
 | `tools/` | tool commands, synthesis script, equivalence job, versions |
