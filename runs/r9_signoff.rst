@@ -150,5 +150,6 @@ DEF, netlist and parasitics of release 1.3 again while it read them (the same co
 date line). RL4 was then run again alone, as above.
 
 Not run by R9: CI, which ran on clean clones of 704fe38 (``make ci``, 11 passed, 0 failed, in 15.4
-minutes, beside R9) and of the release commit (README, section "Building and testing"). The path classes
+minutes, beside R9) and of 0a8b87b, which holds these records (``.ci/run`` with an empty environment but for
+``PATH``: 11 passed, 0 failed, in 16.0 minutes, the 1.3 copy's mutants included). The path classes
 of the plan (``make path-classes``) are not part of ``make signoff``.
