@@ -258,7 +258,9 @@ was written, and M1 to M5 from the review of the plan of its metal-only ECO. The
      - The bench patch gives that task an expected response, patches the CONFIG checks where they are
        made, and adds a write to ID as the first access after the reset and across a reset. The 1.3
        interface states the outcome of a write and a read of ID or CONFIG in one cycle
-     - ``+test=registers`` and ``+test=axil_reset`` of the 1.3 bench, on the RTL and on the final netlist
+     - ``+test=registers`` and ``+test=axil_reset`` of the 1.3 bench, on the RTL and on the final netlist;
+       fault ``f6_read_only_after_first_write`` (run F2) fails the first-write check of ``axil_reset``.
+       The checks of a write cut by a reset have no fault and have not been seen to fail
    * - C4
      - The new alias checks set address bits 0, 5, 8 and 11 only, so a revision decode that leaves out
        bits [7:6] or bit 1 passes the bench, and the plan is proved equal to that faulty RTL

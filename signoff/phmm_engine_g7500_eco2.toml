@@ -108,3 +108,8 @@ fails = "bench:run/test=registers"
 name = "f5_revision_bit_1"
 patch = "eco/eco2/faults/f5_revision_bit_1.patch"
 fails = "bench:run/test=registers"
+
+[[fault]]
+name = "f6_read_only_after_first_write"
+patch = "eco/eco2/faults/f6_read_only_after_first_write.patch"
+fails = "bench:run/test=axil_reset"
