@@ -44,6 +44,7 @@ K2    (tree)    K1's layout, bench      function groups     -         -        -
 R9    704fe38   1.0 to 1.3, clean       1.3 OPEN frozen     +47.5     0        +7.9       0         0      8,074      56,844
 R9b   e03c94c   R9's build, own checks  own checks, pass    +47.5     0        +7.9       0         0      8,074      56,844
 RL4   e03c94c   R9's build, 1.3         release, FAIL frz   +47.5     0        +7.9       0         0      8,074      56,844
+F2    0cd6f63   1.3 faults, f6 added    faults, 6 of 6      -         -        -          -         -      -          -
 ====  ========  ======================  ==================  ========  =======  =========  ========  =====  =========  ======
 
 S1 and P1 ran on RTL that had not landed yet, so they name no commit; S1's row gives its N = 16 figures.
@@ -71,7 +72,7 @@ sign-off command's logic, timing, layout and deck checks in the working tree on 
 change's files; K2 ran its function groups (lock, design, bench, coverage, mutants, gate simulation,
 power, IR drop and faults) on K1's layout. R9's figures in this row are release 1.3's; those of releases
 1.0, 1.1 and 1.2 came out equal to R8's. R9b ran only the own checks of the grade and of 1.3 on R9's build
-after the fix of the per-PE tables' commit.
+after the fix of the per-PE tables' commit, and F2 only the faults check of 1.3 on R9's build.
 
 Records
 -------
@@ -101,7 +102,7 @@ Records
 
 - The metal-only ECO of release 1.3 (``k1_metal_eco.rst``): its patch plan, proof, routing, masks and K1.
 - Sign-off of release 1.3 (``r9_signoff.rst``): K2, R9, which gave SIGNOFF PASS for releases 1.0 to 1.2
-  and SIGNOFF OPEN for 1.3 on the frozen check's tool row, R9b and the release run RL4.
+  and SIGNOFF OPEN for 1.3 on the frozen check's tool row, R9b, the release run RL4 and F2.
 
 ``signoff.csv`` holds the main figures of releases 1.0 and 1.1 from R6, of the grade from R8 and of
 release 1.3 from R9, written

@@ -149,6 +149,24 @@ A first start of RL4 was stopped after its frozen check, because R9b, running be
 DEF, netlist and parasitics of release 1.3 again while it read them (the same content but for the SPEF's
 date line). RL4 was then run again alone, as above.
 
+F2
+--
+
+Review row C3's check of a write to ID as the first access after an AXI4-Lite reset had no fault of its
+own in R9 and RL4. Commit 0cd6f63 adds ``f6_read_only_after_first_write``, which enables the read-only
+answer only once a write has been taken since the reset. F2 was
+``signoff run signoff/phmm_engine_g7500_eco2.toml --only faults`` on R9's build in the clone checked out
+at 0cd6f63 (8 minutes):
+
+.. code-block:: text
+
+   PASS  faults       6 of 6 items passed, 461 s
+   caught by bench:run/test=axil_reset: BENCH FAIL test=axil_reset cycle 17528: first access after the
+   AXI4-Lite reset, a write to ID, answered 00, ...
+
+The checks of a write cut by the reset (the response raised before the reset, and none after it) still
+have no fault, and have not been seen to fail.
+
 Not run by R9: CI, which ran on clean clones of 704fe38 (``make ci``, 11 passed, 0 failed, in 15.4
 minutes, beside R9) and of 0a8b87b, which holds these records (``.ci/run`` with an empty environment but for
 ``PATH``: 11 passed, 0 failed, in 16.0 minutes, the 1.3 copy's mutants included). The path classes

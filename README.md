@@ -274,7 +274,7 @@ and release 1.3 in R9b, whose per-PE tables name the commit checked out.
 | Power on the workload | - | 64.8 mW, estimate | R9, 704fe38 |
 | Scan | 8 chains, shift at 100 MHz | 8 chains of 1,162 flops in release 1.2's order, each shifts its pattern through | R9, 704fe38 |
 | DRC, LVS | no class of error beyond a stock block's; clean | 0 markers beyond a stock block's; clean (metal traced, SRAMs as black boxes) | R9, 704fe38 |
-| Coverage, mutants, faults | 90% of lines and branches; mutants; faults of the change | 100% of lines, 99.8% of branches; 100% of mutants and of control mutants killed; 5 of 5 faults caught | R9, 704fe38 |
+| Coverage, mutants, faults | 90% of lines and branches; mutants; faults of the change | 100% of lines, 99.8% of branches; 100% of mutants and of control mutants killed; 5 of 5 faults caught, 6 of 6 with f6 in F2 | R9, 704fe38; F2, 0cd6f63 |
 
 `make eco2-layout` writes the hand-off views to `build/g7500_eco2/views/`, under release 1.2's names and
 with `manifest.txt`, which gives the release and each file's checksum and says whether it equals release
@@ -290,8 +290,10 @@ Open or thin in release 1.3:
   ends OPEN, not PASS, and its `--release` run cannot pass while the row is open.
 - M4 and V3 change as well as V1 to M3, because a reused net is routed whole. A route that adds only a
   branch to a held net would keep them, and the router cannot end a route on a held wire.
-- The checks of a write to ID across an AXI4-Lite reset have no fault of their own, so they have not been
-  seen to fail.
+- The checks of a write cut by an AXI4-Lite reset (no response raised but the right one, none after the
+  reset) have no fault of their own, so they have not been seen to fail. The check of a write to ID as the
+  first access after the reset was seen to fail on fault `f6_read_only_after_first_write` (run F2), which
+  was added after R9 and RL4, so their faults check ran five faults, not six.
 - The spare kits hold no flop, and kit 4 has no free AO22 and kit 75 no free OAI21 any more.
 - Everything open for release 1.2 stays.
 
