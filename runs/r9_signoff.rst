@@ -169,5 +169,6 @@ have no fault, and have not been seen to fail.
 
 Not run by R9: CI, which ran on clean clones of 704fe38 (``make ci``, 11 passed, 0 failed, in 15.4
 minutes, beside R9) and of 0a8b87b, which holds these records (``.ci/run`` with an empty environment but for
-``PATH``: 11 passed, 0 failed, in 16.0 minutes, the 1.3 copy's mutants included). The path classes
+``PATH``: 11 passed, 0 failed, in 16.0 minutes, the 1.3 copy's mutants included), and again of 3b942e3,
+after f6 and F2 (11 passed, 0 failed, in 14.0 minutes). The path classes
 of the plan (``make path-classes``) are not part of ``make signoff``.

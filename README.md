@@ -307,7 +307,7 @@ equivalence of the placed netlist with the RTL, the floorplan check, the own che
 register file's saturation test. The grade is then taken as a level of its own: its synthesis, its flow
 through placement on its floorplan, `signoff run --early` on that DEF, the proof of the placed netlist
 against its RTL, and the floorplan and scan-target check. The run ends with a line that counts the steps
-and took 16.0 minutes on a clean clone of 0a8b87b, with an empty environment but for `PATH` (11 passed, 0 failed; release 1.2's took 19.0 minutes). `.ci/run` calls it. `make signoff` runs outside
+and took 14.0 minutes on a clean clone of 3b942e3, with an empty environment but for `PATH` (11 passed, 0 failed; release 1.2's took 19.0 minutes). `.ci/run` calls it. `make signoff` runs outside
 CI; what CI leaves to it is the grade's layout after placement, its sign-off and its own checks, and all of
 release 1.3 but its lock, design, bench, coverage and mutants checks: its faults, the patch plan and its proof (which need release 1.2's routed netlist, which CI does not build), the ECO's
 layout, its sign-off and its own checks.
