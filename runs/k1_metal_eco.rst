@@ -50,7 +50,6 @@ register by register in functional mode, before any routing:
 
 .. code-block:: text
 
-   Verdict: EQUIVALENT (exit 0)
    compare: build/g7500_eco2/layout/plan/planned.v equals build/g7500_eco2/synth/phmm_engine.v
 
 ``make eco2-plan-selftest`` shows both steps failing on bad input. The released netlist against the

@@ -43,8 +43,8 @@ the merged M1 mask equal to release 1.2's:
    mask compare: pass
    mask compare selftest: pass
 
-The patch plan's net check and proof passed before routing (``Verdict: EQUIVALENT``, planned netlist
-against the 1.3 synthesis), and the ECO stage routed the 11 nets of the plan in the scratch session and
+The patch plan's net check and proof passed before routing (``compare: ... planned.v equals
+... phmm_engine.v``, the planned netlist against the 1.3 synthesis), and the ECO stage routed the 11 nets of the plan in the scratch session and
 spliced them. The change's goals gave ``cells_added``, ``cells_removed``, ``cells_resized`` and
 ``cells_moved`` 0 and ``nets_rerouted`` 11, each within its bound.
 
