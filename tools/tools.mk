@@ -50,6 +50,12 @@ SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 sim_run = $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) \
   --top $(1) --seed 1 --cache $(3)/cache $(if $(4),--timescale $(4)) -nospecify -v $(SIM_CELLS) $(2)
 
+# the workload on a netlist for its activity: top $(1), files $(2), folder $(3), the part $(4) drawn at
+# random in two states at start (registers without a reset hold some value), and every net dumped to $(5)
+sim_activity = $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) --top $(1) --seed 1 \
+  --cache $(3)/cache --timescale 1ns/1ps -nospecify --two-state=random:1 --two-state-module $(4) -vcd $(5) \
+  -v $(SIM_CELLS) $(2)
+
 # layout flow, and the open tool for its pictures
 PNR_TOOL := laypnr
 OPENROAD := openroad
