@@ -5,8 +5,10 @@ include checks/views.mk
 include flow/eco.mk
 include flow/grade.mk
 include flow/metal_eco.mk
+include flow/lp.mk
 include checks/unit.mk
 include checks/spares.mk
+include checks/power.mk
 
 TOP := phmm_engine
 DESIGN := designs/$(TOP).json
@@ -96,15 +98,17 @@ RUN_NAME ?= local
 # the checks' self-tests run once, on release 1.0's layout
 SIGNOFF_SELFTESTS ?= view-check-selftest checks-selftest
 
-# release 1.0, the eco of release 1.1 on its final database, the 937.5 MHz grade of release 1.2 and its
-# metal-only eco of release 1.3
+# release 1.0, the eco of release 1.1 on its final database, the 937.5 MHz grade of release 1.2, its
+# metal-only eco of release 1.3 and release 1.4 laid out for power, whose release run ends it
 signoff: signoff-layout views
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory signoff-checks
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory grade-signoff
 	$(MAKE) --no-print-directory eco2-signoff
+	$(MAKE) --no-print-directory lp-signoff
 	$(MAKE) --no-print-directory regfile-saturation regfile-saturation-selftest
+	$(MAKE) --no-print-directory lp-release
 
 signoff-checks: $(FINAL_DEF) $(FINAL_NETLIST)
 	@status=0; \
@@ -124,7 +128,7 @@ signoff-checks: $(FINAL_DEF) $(FINAL_NETLIST)
 	exit $$status
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := model function mutants synth place early eq floorplan selftest unit grade
+CI_STEPS := model function mutants synth place early eq floorplan selftest unit grade lp
 
 ci:
 	@passed=0; failed=0; \
@@ -194,6 +198,14 @@ ci-grade: grade-place
 	$(MAKE) --no-print-directory eq DESIGN=$(GRADE_DESIGN) EQ_HINTS=$(GRADE_SYNTH_DIR)/stages \
 	  NETLIST=$(GRADE_LAYOUT_DIR)/6_place.v EQ_NAME=grade_placed
 	@$(grade_make) floorplan-check
+
+# release 1.4 through placement on its own settings, its constraints on what that placed, the proof of
+# the placed netlist against release 1.1's RTL, and the floorplan and scan targets
+ci-lp: lp-place
+	$(MAKE) --no-print-directory early CONFIG=$(LP_CONFIG) EARLY=$(LP_LAYOUT_DIR)/6_place.def \
+	  EARLY_OUT=build/ci/lp_early
+	$(MAKE) --no-print-directory lp-eq
+	@$(lp_make) floorplan-check
 
 clean: clean-layout
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BENCH_DIR) build/ci

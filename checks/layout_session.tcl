@@ -28,8 +28,8 @@ foreach file [list $def_file $sdc_file {*}[expr {$spef_file eq "none" ? {} : [li
     exit 1
   }
 }
-if {$corner ni {SS FF}} {
-  puts "ERROR: corner $corner is neither SS nor FF"
+if {$corner ni {SS FF TT}} {
+  puts "ERROR: corner $corner is none of SS, FF and TT"
   exit 1
 }
 set macro_masters {fakeram_256x64 fakeram_256x128 fakeram7_128x64}

@@ -19,15 +19,19 @@ foreach inst [[block] getInsts] {
 }
 
 # tree
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew $clock_max_skew \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+set tree_buffers [expr {[llength $clock_buffer_list] ? $clock_buffer_list : [list $clock_buffer]}]
+set root_buffer [expr {$clock_root_buffer ne "" ? $clock_root_buffer : $clock_buffer}]
+set leaf_option [expr {$clock_leaf_buffer ne "" ? [list -sink_clustering_buffer $clock_leaf_buffer] : {}}]
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -max_skew $clock_max_skew \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$leaf_option
+set tree_buffers [lsort -unique [concat $tree_buffers $clock_leaf_buffer]]
 
 # srams onto the register tree, each driven by a copy of the nearest leaf
 # buffer of the ungated tree that shares its input net
 proc ungated {net} {
   while {[llength [$net getBTerms]] == 0} {
     set driver [driver_of $net]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $::clock_buffer} {
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni [concat $::tree_buffers $::root_buffer]} {
       return 0
     }
     set net [[[$driver getInst] findITerm A] getNet]
@@ -37,7 +41,7 @@ proc ungated {net} {
 
 set leaves {}
 foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] getName] ne $clock_buffer || ![ungated [[$inst findITerm A] getNet]]} {
+  if {[[$inst getMaster] getName] ni $tree_buffers || ![ungated [[$inst findITerm A] getNet]]} {
     continue
   }
   foreach sink [[[$inst findITerm Y] getNet] getITerms] {
@@ -48,7 +52,6 @@ foreach inst [[block] getInsts] {
   }
 }
 
-set clock_master [[ord::get_db] findMaster $clock_buffer]
 set index 0
 foreach sram $srams {
   set pin [$sram findITerm $sram_clock_pin]
@@ -62,7 +65,7 @@ foreach sram $srams {
     }
   }
   set leaf [lindex $best 1]
-  set buffer [odb::dbInst_create [block] $clock_master sram_clock_buffer_$index]
+  set buffer [odb::dbInst_create [block] [$leaf getMaster] sram_clock_buffer_$index]
   set net [odb::dbNet_create [block] sram_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
@@ -86,6 +89,9 @@ puts [slack_figures]
 
 # repair
 repair_timing -setup -setup_margin $setup_margin
+if {$power_recovery_pct > 0} {
+  repair_timing -recover_power $power_recovery_pct -setup_margin $power_recovery_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -18,6 +18,13 @@ set via_cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8
 set clock_port clk
 set clock_wire_layer M5
 set clock_buffer BUFx12_ASAP7_75t_L
+# a layout may build its tree from a list of buffers, and give its root and
+# the buffers that drive the registers' clusters cells of their own; empty
+# settings take clock_buffer for the tree and the root, and let the tree pick
+# the cluster drivers from its list
+set clock_buffer_list {}
+set clock_root_buffer {}
+set clock_leaf_buffer {}
 set clock_max_skew 30
 set clock_cluster_size 16
 set clock_cluster_diameter 25
@@ -31,6 +38,12 @@ set clock_gate_barred {ICG*_ASAP7_75t_L}
 # repair after the tree
 set setup_margin 10
 set hold_margin 10
+
+# recovery of power and area after the repair, on this percentage of the paths
+# with slack, keeping power_recovery_margin (ps) of setup slack; 0 recovers
+# nothing
+set power_recovery_pct 0
+set power_recovery_margin 10
 
 # routing
 set global_route_adjustment 0.25
