@@ -22,9 +22,47 @@ foreach inst [[block] getInsts] {
 set tree_buffers [expr {[llength $clock_buffer_list] ? $clock_buffer_list : [list $clock_buffer]}]
 set root_buffer [expr {$clock_root_buffer ne "" ? $clock_root_buffer : $clock_buffer}]
 set leaf_option [expr {$clock_leaf_buffer ne "" ? [list -sink_clustering_buffer $clock_leaf_buffer] : {}}]
+if {$clock_max_sink_slew ne ""} {
+  lappend leaf_option -max_sink_slew $clock_max_sink_slew
+}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -max_skew $clock_max_skew \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$leaf_option
-set tree_buffers [lsort -unique [concat $tree_buffers $clock_leaf_buffer]]
+set tree_buffers [lsort -unique [concat $tree_buffers $clock_leaf_buffer $clock_leaf_sizes]]
+
+# slew repair of the clusters: each buffer of the tree whose loads see too
+# slow an edge takes the next size, which also brings its late registers
+# earlier; buffers off the tree are left to the repair
+if {$clock_leaf_slew_limit ne ""} {
+  set resized 0
+  for {set round 0} {$round < [llength $clock_leaf_sizes]} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    foreach inst [[block] getInsts] {
+      set master [[$inst getMaster] getName]
+      set size [lsearch -exact $clock_leaf_sizes $master]
+      if {$size < 0 || $size == [llength $clock_leaf_sizes] - 1 || ![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set worst 0
+      foreach pin [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]] -filter "direction == input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+        }
+      }
+      if {$worst > $clock_leaf_slew_limit} {
+        replace_cell [get_cells [$inst getName]] [lindex $clock_leaf_sizes [expr {$size + 1}]]
+        incr changed
+      }
+    }
+    puts "clock slew repair round $round: $changed cluster buffers a size up"
+    incr resized $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  puts "clock slew repair: $resized resizes"
+}
 
 # srams onto the register tree, each driven by a copy of the nearest leaf
 # buffer of the ungated tree that shares its input net

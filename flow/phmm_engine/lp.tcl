@@ -1,6 +1,7 @@
 # release 1.4: the 800 MHz engine laid out for the logic's power. Its settings
-# are those of attempt A3 of the power record (runs/l1_power_record.rst),
-# which holds A1 and A2: small buffers at the clock tree's clusters, size and
-# threshold recovery on the paths with slack, and clusters of up to 32
-# registers. Everything else is the baseline's (lp_base.tcl).
-source [file join [file dirname [info script]] lp_a3.tcl]
+# are those of attempt A3 of the power record (runs/l1_power_record.rst) with
+# its clock edges repaired, which hold A1 and A2: small buffers at the clock
+# tree's clusters, size and threshold recovery on the paths with slack, and
+# clusters of up to 32 registers. Everything else is the baseline's
+# (lp_base.tcl).
+source [file join [file dirname [info script]] lp_a3s.tcl]

@@ -25,6 +25,15 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set clock_buffer_list {}
 set clock_root_buffer {}
 set clock_leaf_buffer {}
+# a slew limit (ps, at the libraries the tree is built with) on the registers'
+# clock pins, which the tree aims under; empty leaves it to the libraries
+set clock_max_sink_slew {}
+# after the tree, a cluster buffer whose clock pins see more slew than
+# clock_leaf_slew_limit (ps, at the slow corner on the placement's parasitics)
+# takes the next size of clock_leaf_sizes, until none does or none is left;
+# empty leaves the tree as built
+set clock_leaf_slew_limit {}
+set clock_leaf_sizes {}
 set clock_max_skew 30
 set clock_cluster_size 16
 set clock_cluster_diameter 25
