@@ -382,7 +382,8 @@ def check_scan(checker, design, settings):
     plain = [name for name, component in components.items() if re.match(r"DFF", component["master"])]
     checker.result("scan_flops", not plain, f"{len(flops)} scan flops, {len(plain)} plain flops")
 
-    # loads of a net, through the buffers and inverters that repair adds
+    # loads of a net, through the buffers and inverters that repair adds (clock inverters among them,
+    # which repair also puts on data nets)
     def follow(net, seen):
         loads = []
         for owner, pin in design["nets"].get(net, []):
@@ -391,7 +392,7 @@ def check_scan(checker, design, settings):
                     loads.append(("PIN", pin))
             elif owner in flops and pin == "SI":
                 loads.append((owner, pin))
-            elif owner in components and re.match(r"(BUF|INV|HB)", components[owner]["master"]) and pin == "A":
+            elif owner in components and re.match(r"(BUF|INV|HB|CKINV)", components[owner]["master"]) and pin == "A":
                 output = pin_nets.get((owner, "Y"))
                 if output and output not in seen:
                     seen.add(output)

@@ -5,3 +5,8 @@
 # clusters of up to 32 registers. Everything else is the baseline's
 # (lp_base.tcl).
 source [file join [file dirname [info script]] lp_a3s.tcl]
+
+# release 1.2's spare rule left PE 8 of this placement without a kit in its
+# region (run L5's spare-cell check), so a kit goes amid any PE that the grid
+# misses, as one already goes amid each unit outside the PEs
+set spare_fill_pes 1

@@ -102,6 +102,51 @@ if {[llength $spare_kit]} {
       [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]]
   }
 
+  # and one amid each PE whose registers are nearest to none of those points,
+  # so that every PE's region holds a kit: a point belongs to the PE or unit of
+  # its nearest register
+  if {$spare_fill_pes} {
+    set registers {}
+    foreach inst [[block] getInsts] {
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        set pe ""
+        regexp $pe_name_pattern [$inst getName] -> pe
+        lappend registers [list $x $y $pe]
+        if {$pe ne ""} {
+          dict lappend pe_registers $pe [list $x $y]
+        }
+      }
+    }
+    set covered {}
+    foreach point $points {
+      lassign $point px py
+      set best {}
+      foreach register $registers {
+        lassign $register x y pe
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+          set best [list $distance $pe]
+        }
+      }
+      dict set covered [lindex $best 1] 1
+    }
+    foreach pe [lsort -integer [dict keys $pe_registers]] {
+      if {[dict exists $covered $pe]} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach location [dict get $pe_registers $pe] {
+        lappend xs [lindex $location 0]
+        lappend ys [lindex $location 1]
+      }
+      lappend points [list [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]] \
+        [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]]
+      puts "spare kit amid PE $pe, which the grid leaves without one"
+    }
+  }
+
   set kit_index 0
   set spare_count 0
   foreach point $points {

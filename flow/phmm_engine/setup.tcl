@@ -115,6 +115,8 @@ set spare_tie TIELOx1_ASAP7_75t_L
 set spare_pitch 16.2
 set spare_units {}
 set spare_macro_clearance 1.0
+# a kit amid each PE that the grid's points leave without one
+set spare_fill_pes 0
 
 # scan
 set scan_chain_count 8
