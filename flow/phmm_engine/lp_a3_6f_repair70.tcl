@@ -1,0 +1,6 @@
+# a form of A3's clock edges tried in runs/l1_power_record.rst (section "A3's clock edges")
+source [file join [file dirname [info script]] lp_a3.tcl]
+
+set clock_leaf_buffer BUFx6f_ASAP7_75t_L
+set clock_leaf_slew_limit 70
+set clock_leaf_sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

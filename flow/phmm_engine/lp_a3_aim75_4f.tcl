@@ -1,0 +1,4 @@
+# a form of A3's clock edges tried in runs/l1_power_record.rst (section "A3's clock edges")
+source [file join [file dirname [info script]] lp_a3.tcl]
+
+set clock_max_sink_slew 75
