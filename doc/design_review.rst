@@ -8,7 +8,9 @@ review of release 1.1's change (UNDERFLOW_COUNT), given the requirements, the 1.
 change, before its RTL was written. G1 to G5 come from the review of the plan of release 1.2 (the 937.5 MHz
 grade) and its locked limits, against the requirements and the landed design, before the grade was laid out. C1 to C6 come from the review of release 1.3's change (SLVERR on a write to ID or CONFIG, and
 the revision in CONFIG[15:8]), given the requirements, the specification and the change, before its RTL
-was written, and M1 to M5 from the review of the plan of its metal-only ECO. The specification carries every fix, the 1.1 ones in the ECO's patch and the 1.3 ones in ``eco/eco2``. Bench runs are named by their plusarg, and faults by their name in the sign-off configuration.
+was written, and M1 to M5 from the review of the plan of its metal-only ECO. P1 to P5 come from the review
+of the plan of release 1.4 (the 800 MHz engine laid out afresh for the logic's power) against the
+requirements, the landed records and the sign-off command's notes. The specification carries every fix, the 1.1 ones in the ECO's patch and the 1.3 ones in ``eco/eco2``. Bench runs are named by their plusarg, and faults by their name in the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -259,8 +261,8 @@ was written, and M1 to M5 from the review of the plan of its metal-only ECO. The
        made, and adds a write to ID as the first access after the reset and across a reset. The 1.3
        interface states the outcome of a write and a read of ID or CONFIG in one cycle
      - ``+test=registers`` and ``+test=axil_reset`` of the 1.3 bench, on the RTL and on the final netlist;
-       fault ``f6_read_only_after_first_write`` (run F2) fails the first-write check of ``axil_reset``.
-       The checks of a write cut by a reset have no fault and have not been seen to fail
+       fault ``f6_read_only_after_first_write`` (run F2) fails the first-write check of ``axil_reset``,
+       and fault ``f7_response_kept_over_reset`` (run F3) fails its checks of a write cut by a reset
    * - C4
      - The new alias checks set address bits 0, 5, 8 and 11 only, so a revision decode that leaves out
        bits [7:6] or bit 1 passes the bench, and the plan is proved equal to that faulty RTL
@@ -319,3 +321,45 @@ was written, and M1 to M5 from the review of the plan of its metal-only ECO. The
      - The proof runs in the ECO stage under ``make signoff``. CI adds the change's lock, design and bench
        checks with coverage, and the README says what CI leaves out
      - a timed ``make ci`` on a clean clone
+   * - P1
+     - The goal took 19.2 mW of the 55.0 mW as the SRAMs and 35.8 mW as the logic, while the command adds
+       the specification's SRAM allowance on top of each SRAM's own Liberty power and the SRAMs' clock pins
+       cost energy on every edge, so the SRAMs are about 37.5 mW and the logic about 17.5 mW; a bound of
+       51.4 mW asked for about 20% of what can move
+     - high
+     - The goal is a formula, ``logic_power_mw = power_mw - macro_power_mw``, at most 90% of release 1.1's
+       figure from the same command: 17.476 mW in run R9, so at most 15.728 mW
+     - release 1.1's power check in run R9 and the power record (``runs/l1_power_record.rst``); the goal in
+       release 1.4's sign-off
+   * - P2
+     - At the typical corner the logic leaks about 0.07 mW, so moving every cell to a higher threshold
+       saves under 3% of the cut, yet such an attempt would count as one of three
+     - medium
+     - Attempts are ranked and counted by dynamic power at the typical corner. Leakage at SS is reported
+       as its own figure, where threshold recovery counts
+     - the power record's table of each attempt by power group, and its SS leakage figures
+   * - P3
+     - The hold repair stops 10 ps beyond the constraints and routing spends nearly all of it; a lower
+       margin leaves shift hold negative or moves repair to the routed stage
+     - medium
+     - The margin stays as released (10 ps) and routed hold at FF stays met in both modes. No attempt
+       trades hold for power
+     - hold at FF in both modes in the sign-off runs of release 1.4, and the hold buffers by mode in the
+       power record
+   * - P4
+     - Release 1.1 is an ECO on release 1.0's database, so a correlation on it calibrates only a final-stage
+       estimate, and a new synthesis's gates would be left without activity
+     - medium
+     - A baseline relayout of release 1.1's RTL with the released settings (``lp_base``), taken through a
+       power run of the sign-off command. The flow's estimate simulates the workload on the netlist of each
+       judged stage, and clock and hold ideas are judged only from the clock stage on
+     - the baseline's record in the power record, with the flow's estimate beside the sign-off figure at
+       the clock and final stages
+   * - P5
+     - The plan said ``make signoff`` signs off releases 1.0 to 1.4 and that 1.0 to 1.3 stay as released,
+       while release 1.3 ends OPEN on its 'tool:' row and the plan adds a fault to its configuration
+     - medium
+     - Release 1.3 gains one fault with no change to its design or bench, and its faults check runs alone.
+       The README and records give each release's own verdict, 1.3 OPEN
+     - run F3 (the faults check of release 1.3 alone) and the verdicts of the clean-checkout run of
+       ``make signoff``

@@ -45,6 +45,13 @@ R9    704fe38   1.0 to 1.3, clean       1.3 OPEN frozen     +47.5     0        +
 R9b   e03c94c   R9's build, own checks  own checks, pass    +47.5     0        +7.9       0         0      8,074      56,844
 RL4   e03c94c   R9's build, 1.3         release, FAIL frz   +47.5     0        +7.9       0         0      8,074      56,844
 F2    0cd6f63   1.3 faults, f6 added    faults, 6 of 6      -         -        -          -         -      -          -
+L0    (tree)    1.4 baseline, lp_base   power run           +51.5     0        +4.7       0         -      7,962      55,444
+L1    (tree)    1.4 A1, cluster cells   clock, estimate     +48.1     0        +9.9       -         -      -          52,364
+L2    (tree)    1.4 A2, recovery        clock, estimate     +32.3     0        +9.7       -         -      -          49,656
+L3    (tree)    1.4 A3, 32 a cluster    power run           +38.0     0        +5.8       0         -      7,510      50,747
+L4    1b48784   1.4 A3, working tree    sign-off, FAIL clk  +38.5     0        +6.3       0         0      7,510      50,747
+L5    20c7cc5   1.4, A3 edges repaired  sign-off, rec only  +47.2     0        +7.7       0         0      7,498      50,610
+F3    4da7b8a   1.3 faults, f7 added    faults, 7 of 7      -         -        -          -         -      -          -
 ====  ========  ======================  ==================  ========  =======  =========  ========  =====  =========  ======
 
 S1 and P1 ran on RTL that had not landed yet, so they name no commit; S1's row gives its N = 16 figures.
@@ -73,6 +80,13 @@ change's files; K2 ran its function groups (lock, design, bench, coverage, mutan
 power, IR drop and faults) on K1's layout. R9's figures in this row are release 1.3's; those of releases
 1.0, 1.1 and 1.2 came out equal to R8's. R9b ran only the own checks of the grade and of 1.3 on R9's build
 after the fix of the per-PE tables' commit, and F2 only the faults check of 1.3 on R9's build.
+From L0 on, the rows are those of release 1.4, the 800 MHz engine laid out afresh for power. L0 to L3 ran
+in the working tree on top of aa1951f with the settings that 1b48784 commits: L0 to L3 give the flow's
+WNS and hold (the worst at FF over both modes) of their last stage, L1 and L2 at the clock stage, where
+their power was judged by the flow's estimate, and L0 and L3 after routing, with a power run of the
+sign-off command. L4 and L5 are whole sign-off runs in the working tree; L4 failed on the clock-pin
+slew, and L5 failed only on the record, which it was not asked to write. F3 ran only the faults check of
+release 1.3, on R9's build, with f7 added.
 
 Records
 -------
@@ -103,6 +117,11 @@ Records
 - The metal-only ECO of release 1.3 (``k1_metal_eco.rst``): its patch plan, proof, routing, masks and K1.
 - Sign-off of release 1.3 (``r9_signoff.rst``): K2, R9, which gave SIGNOFF PASS for releases 1.0 to 1.2
   and SIGNOFF OPEN for 1.3 on the frozen check's tool row, R9b, the release run RL4 and F2.
+
+- The power record of release 1.4 (``l1_power_record.rst``): the measurement of release 1.1 in R9, the
+  baseline L0 and the flow's correlation, the attempts L1 to L3, L4 and the repair of A3's clock edges,
+  L5; the tables by cell purpose in ``l1_power/``.
+- Sign-off of release 1.4 (``r10_signoff.rst``): F3, R10 and the release run RL5.
 
 ``signoff.csv`` holds the main figures of releases 1.0 and 1.1 from R6, of the grade from R8 and of
 release 1.3 from R9, written
