@@ -49,14 +49,24 @@ lp-signoff: lp-layout
 lp-power: lp-layout
 	$(LP_SIGNOFF) --only power --out build/signoff/power_$(LP_VARIANT)
 
-# release 1.0's own checks on the layout, then its spare cells and the comparison of its views with
-# release 1.1's
+# release 1.0's own checks on the layout, the path classes at SS and FF, then its spare cells and the
+# comparison of its views with release 1.1's
 lp-checks:
 	@status=0; \
 	$(lp_make) signoff-checks RUN_NAME="$(RUN_NAME)" || status=1; \
+	$(lp_make) lp-path-classes || status=1; \
 	$(lp_make) spare-check spare-check-selftest SPARE_DEF=$(LP_LAYOUT_DIR)/phmm_engine.final.def \
 	  SPARE_REPORT_DIR=$(LP_LAYOUT_DIR)/reports/spares || status=1; \
 	$(lp_make) view-reference-selftest || status=1; \
+	exit $$status
+
+# the worst path of each class on the final layout, setup at SS and hold at FF
+lp-path-classes:
+	@status=0; \
+	$(lp_make) path-classes CHECK_CORNER=SS CHECK_DEF=$(LP_LAYOUT_DIR)/phmm_engine.final.def \
+	  CHECK_SPEF=$(LP_VIEWS_DIR)/phmm_engine.slow.spef || status=1; \
+	$(lp_make) path-classes CHECK_CORNER=FF CHECK_DEF=$(LP_LAYOUT_DIR)/phmm_engine.final.def \
+	  CHECK_SPEF=$(LP_VIEWS_DIR)/phmm_engine.fast.spef || status=1; \
 	exit $$status
 
 lp-release: lp-layout
@@ -77,7 +87,7 @@ lp-views: $(ECO_NETLIST)
 clean-lp:
 	rm -rf $(LP_DIR) $(LP_SIGNOFF_OUT)
 
-.PHONY: lp-place lp-clock lp-layout lp-estimate lp-signoff lp-power lp-checks lp-release lp-floorplan-check lp-eq \
-  lp-views clean-lp
+.PHONY: lp-place lp-clock lp-layout lp-estimate lp-signoff lp-power lp-checks lp-path-classes lp-release \
+  lp-floorplan-check lp-eq lp-views clean-lp
 
 .DEFAULT_GOAL := $(lp_default_goal)
