@@ -305,3 +305,85 @@ SS and hold +7.9 ps at FF in sign-off, as for release 1.2, and the view check re
 at a top within 1.21 ps (SS) and 0.85 ps (FF) of the block (``runs/r9_signoff.rst``). The block's
 sign-off of release 1.3 ended SIGNOFF OPEN, not PASS, on one item: the sign-off command counts each new
 V1 via as a change of the M1 mask, which the mask comparison shows unchanged (``signoff/pending``).
+
+Release 1.4
+-----------
+
+Release 1.4 is the 800 MHz engine laid out afresh for the logic's power, as a drop-in for release 1.1
+(``runs/l1_power_record.rst``). ``make lp-layout`` writes its views to ``build/lp/views/`` in the form and
+under the names of release 1.0's; ``make lp-views`` writes the views alone from a built layout.
+
+Identical to release 1.1:
+
+- the function: release 1.1's RTL (the copy that ``make eco-source`` writes), with its register map,
+  UNDERFLOW_COUNT included, its cycle behaviour and its bench; the netlist is release 1.1's synthesis,
+  proved equal to that RTL,
+- the module name, the 292 pins with their edges, layers, places and order, and the outline (frozen
+  against release 1.0's final DEF, which release 1.1 kept; the view check compares the LEF's outline and
+  pins with release 1.1's),
+- the SRAMs and their places, the power grid, the floorplan and the PE regions,
+- the constraints of both modes, byte for byte (``constraints/phmm_engine.func.sdc`` and
+  ``constraints/phmm_engine.shift.sdc``), the port budgets, derates and uncertainties,
+- eight scan chains with the shift constraints.
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4 (run R10)
+     - Release 1.1 (run R9)
+   * - Cells
+     - 50,627 placed, with 560 spare gates and 80 tie cells in 80 kits, 7,504.9 um2
+     - 53,546, no spares, 7,794.0 um2
+   * - Clock tree
+     - BUFx4f to BUFx12 at the clusters of up to 32 registers, BUFx12 in the trunk; insertion 276 to
+       347 ps at SS, skew 63.1 ps in sign-off, clock-pin slew 53.6 ps at TT
+     - BUFx12 throughout, clusters of up to 16; insertion 276 to 326 ps, skew 44.6 ps, slew 40.1 ps
+   * - Thresholds
+     - 66.9% RVT (where slack allowed, by the size and threshold recovery), 28.7% LVT, 4.4% SLVT (from
+       synthesis)
+     - 98.4% LVT, 1.5% SLVT, 33 RVT clock gates
+   * - Setup at SS, hold at FF (functional, shift)
+     - +48.4 ps; +7.9 ps and +7.9 ps
+     - +77.3 ps; +3.8 ps and +0.4 ps
+   * - Scan chains
+     - eight of 1,162 flops, stitched by location over the new placement, so each chain's order is new
+     - eight of 1,162 flops in release 1.1's order
+   * - Static IR drop, the block's own
+     - 0.91% on VDD
+     - 0.97% on VDD
+
+Power on the released workload at the sign-off command's power corner (TT), by group, in mW:
+
+.. code-block:: text
+
+   group               release 1.4   release 1.1
+   internal               26.936        28.576
+   switching               5.723         6.082
+   leakage                 1.067         1.102
+   clock                   2.852         4.321
+   sequential              7.384         7.589
+   combinational           5.206         5.566
+   macro (SRAMs)          37.485        37.484
+   power_mw               52.927        54.961
+   logic (power_mw - macro_power_mw)
+                          15.442        17.476
+
+The SRAMs are unchanged: 18.3 mW of their own Liberty power, nearly all of it their clock pins on every
+edge, and the specification's 19.2 mW allowance. A top that budgets 32 engines saves 2.0 mW each,
+65 mW in all, at the typical corner.
+
+The netlist, GDS, SPEF and timing models are new files under the names of release 1.0's and must not be
+mixed with release 1.1's. The timing models differ from release 1.1's in their arcs (new clock tree and
+cells), not in pins or outline. As for the other releases, the 5% derate belongs at the top for the
+clock-to-output arcs (section "Views" above). The scan chains' order is new, so a test program for
+release 1.1 needs the chain order of release 1.4 (``build/lp/checks/scan`` writes it with the scan
+shift check).
+
+Release 1.4 carries release 1.2's spare kits (INVx2, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1 and AO22x1
+with a TIELOx1 each, on the same grid and in the same units; section "Spare cells" above), and one more
+kit amid PE 8, which the grid left without one in this placement: 80 kits, 560 gates, every PE and unit
+holding some and no functional cell more than 17.6 um from one (run R10). They serve metal-only changes of
+the 800 MHz engine that start from this layout.

@@ -52,6 +52,9 @@ L3    (tree)    1.4 A3, 32 a cluster    power run           +38.0     0        +
 L4    1b48784   1.4 A3, working tree    sign-off, FAIL clk  +38.5     0        +6.3       0         0      7,510      50,747
 L5    20c7cc5   1.4, A3 edges repaired  sign-off, rec only  +47.2     0        +7.7       0         0      7,498      50,610
 F3    4da7b8a   1.3 faults, f7 added    faults, 7 of 7      -         -        -          -         -      -          -
+R10   87d3f93   1.0 to 1.4, clean       1.4 PASS, 1.3 OPEN  +48.4     0        +7.9       0         0      7,505      50,627
+R10b  15b734d   R10's build, classes    path classes        +45.9     -        +7.9       -         -      -          -
+RL5   87d3f93   R10's build, 1.4        release, PASS       +48.4     0        +7.9       0         0      7,505      50,627
 ====  ========  ======================  ==================  ========  =======  =========  ========  =====  =========  ======
 
 S1 and P1 ran on RTL that had not landed yet, so they name no commit; S1's row gives its N = 16 figures.
@@ -86,7 +89,9 @@ WNS and hold (the worst at FF over both modes) of their last stage, L1 and L2 at
 their power was judged by the flow's estimate, and L0 and L3 after routing, with a power run of the
 sign-off command. L4 and L5 are whole sign-off runs in the working tree; L4 failed on the clock-pin
 slew, and L5 failed only on the record, which it was not asked to write. F3 ran only the faults check of
-release 1.3, on R9's build, with f7 added.
+release 1.3, on R9's build, with f7 added. R10's figures in this row are release 1.4's; those of releases
+1.0 to 1.3 came out equal to R8's and R9's. R10b ran only the path classes of release 1.4 on R10's build,
+with the flow's extracted parasitics, and RL5 was R10's last step.
 
 Records
 -------
@@ -121,9 +126,9 @@ Records
 - The power record of release 1.4 (``l1_power_record.rst``): the measurement of release 1.1 in R9, the
   baseline L0 and the flow's correlation, the attempts L1 to L3, L4 and the repair of A3's clock edges,
   L5; the tables by cell purpose in ``l1_power/``.
-- Sign-off of release 1.4 (``r10_signoff.rst``): F3, R10 and the release run RL5.
+- Sign-off of release 1.4 (``r10_signoff.rst``): F3, R10, R10b and the release run RL5.
 
-``signoff.csv`` holds the main figures of releases 1.0 and 1.1 from R6, of the grade from R8 and of
-release 1.3 from R9, written
+``signoff.csv`` holds the main figures of releases 1.0 and 1.1 from R6, of the grade from R8, of
+release 1.3 from R9 and of release 1.4 from R10, written
 by the sign-off command's ``--record`` (those of release 1.0 equal R4's). Later runs are held to them
 within 2%.

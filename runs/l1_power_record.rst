@@ -129,7 +129,8 @@ clock pins keep the tree's switching power. The cluster buffers rose from 628 to
 insertion delay.
 
 A2, size and threshold recovery on the paths with slack (``lp_a2.tcl``), aimed at the combinational and
-sequential groups. At TT an RVT cell draws less internal power than its LVT twin: on release 1.1's layout
+sequential groups, with about 1 mW expected from the what-if below and the 48 ps of setup slack that A1
+left at the clock stage to spend. At TT an RVT cell draws less internal power than its LVT twin: on release 1.1's layout
 all flops RVT gave 0.29 mW less and all cells RVT 1.04 mW less, nearly all internal power. RVT joins the
 cells that repair may use, SLVT stays barred, and ``repair_timing -recover_power 100`` runs after the
 setup repair and before the hold repair, keeping 30 ps of setup slack. The estimate fell by 0.708 mW from
@@ -138,8 +139,9 @@ clusters (``lp_a2_rvt``) saved 0.02 mW more for 16 ps more insertion, which left
 limit. Limited by setup slack: the clock stage's worst setup slack at SS fell from 48 to 32 ps.
 
 A3, fewer clusters (``lp_a3.tcl``). After A1 and A2 the cluster buffers still drew most of the tree's
-internal power, one for every 14 registers. Clusters of up to 32 registers within 35 um took them from
-661 to 469 and the estimate down by 0.467 mW, mostly in the clock group (internal -0.29, switching
+internal power, one for every 14 registers; halving their number was expected to save about half of the
+clock group's 0.91 mW of internal power, less the slower edges' cost at the flops. Clusters of up to 32
+registers within 35 um took them from 661 to 469 and the estimate down by 0.467 mW, mostly in the clock group (internal -0.29, switching
 -0.25, the clusters' buffers' own input pins), with the sequential group +0.09 from slower clock edges.
 BUFx6f at the larger clusters (``lp_a3_6f``) saved 0.10 mW less, and clusters of 24 within 30 um
 (``lp_a3_24``) 0.04 mW less with 81.6 ps of skew at the clock stage. Limited by insertion delay and skew:
@@ -234,48 +236,55 @@ repeated it from a clean checkout.
 Release 1.4
 -----------
 
-L5 passed 29 checks and failed only ``record``, which it was not asked to write. Its own checks
-(``make lp-checks``) passed but two: the spare-cell check found no kit in PE 8's region, since release
-1.2's grid rule leaves that to where the registers fall, and the floorplan check's chain tracer stopped at
-a CKINVDC that the repair had put on a data net after chain 6's last flop (the scan shift simulation had
-shifted all eight chains through). Commit 87d3f93 puts a kit amid any PE whose registers are nearest to
-none of the grid's points (release 1.4 gains one, amid PE 8: 560 spare gates in 80 kits) and lets the
-tracer follow clock inverters. The layout that release 1.4 builds since then reads 53.6 ps of clock-pin
-slew at TT, insertion 276.3 to 346.5 ps and skew 70.3 ps at SS, and passes both checks; run R10 signed
-it off. L5's figures, by group against the baseline and release 1.1: Its power run, by group against the baseline and release 1.1:
+L5 passed 29 checks and failed only ``record``, which it was not asked to write; its logic power was
+15.443 mW. Its own checks (``make lp-checks``) passed but two: the spare-cell check found no kit in PE 8's
+region, since release 1.2's grid rule leaves that to where the registers fall, and the floorplan check's
+chain tracer stopped at a CKINVDC that the repair had put on a data net after chain 6's last flop (the
+scan shift simulation had shifted all eight chains through). Commit 87d3f93 puts a kit amid any PE whose
+registers are nearest to none of the grid's points (release 1.4 gains one, amid PE 8: 560 spare gates in
+80 kits) and lets the tracer follow clock inverters. The layout that release 1.4 builds since then reads
+53.6 ps of clock-pin slew at TT, insertion 276.3 to 346.5 ps and skew 70.3 ps at SS, and passes both
+checks. Run R10 (``make signoff`` on a clean clone of 87d3f93, ``runs/r10_signoff.rst``) built the same
+final DEF, byte for byte, and signed it off; its power run, by group against the baseline and release 1.1:
 
 .. code-block:: text
 
    group (mW)        release 1.1   baseline   release 1.4   1.4 - 1.1
-   internal              28.576      28.598      26.931        -1.645
-   switching              6.082       6.115       5.730        -0.352
+   internal              28.576      28.598      26.936        -1.640
+   switching              6.082       6.115       5.723        -0.359
    leakage                1.102       1.103       1.067        -0.035
-   clock                  4.321       4.303       2.865        -1.456
-   sequential             7.589       7.621       7.368        -0.221
-   combinational          5.566       5.608       5.210        -0.356
+   clock                  4.321       4.303       2.852        -1.469
+   sequential             7.589       7.621       7.384        -0.205
+   combinational          5.566       5.608       5.206        -0.360
    macro                 37.484      37.485      37.485        +0.001
-   power_mw              54.961      55.016      52.928        -2.033
-   logic                 17.476      17.531      15.443        -2.033
+   power_mw              54.961      55.016      52.927        -2.034
+   logic                 17.476      17.531      15.442        -2.034
 
-The logic's power is 15.443 mW, 88.4% of release 1.1's and 0.285 mW under the bound; the flow's estimate
-of the final stage read 15.433 mW. Cell area is 7,498.1 um2 and placed cells 50,610. By purpose
+The logic's power is 15.442 mW, 88.4% of release 1.1's and 0.286 mW under the bound; the flow's estimate
+of the final stage read 15.432 mW. Cell area is 7,504.9 um2 and placed cells 50,627. By purpose
 (``runs/l1_power/lp.txt``):
 
 .. code-block:: text
 
                                   cells  area_um2 internal_mw switching_mw leakage_mw  total_mw
-   flop                            9296    3401.9       6.623        0.738     0.0067     7.368
-   logic                          33954    3387.0       1.990        2.613     0.0251     4.629
-   clock tree buffer                501      75.5       0.833        2.013     0.0013     2.847
-   repair buffer                   1857     162.0       0.042        0.233     0.0005     0.275
-   rebuilt logic                   1551     171.3       0.110        0.084     0.0008     0.195
-   hold buffer, shift              1609     126.8       0.051        0.013     0.0002     0.065
-   hold buffer, functional         1146      92.1       0.029        0.017     0.0001     0.046
-   clock gate                        33      22.7       0.016        0.002     0.0000     0.018
-   spare                            632      56.4       0.000        0.000     0.0005     0.000
-   hold buffer, both                 31       2.4       0.000        0.000     0.0000     0.000
+   flop                            9296    3403.0       6.638        0.739     0.0070     7.384
+   logic                          33989    3392.7       1.982        2.618     0.0255     4.626
+   clock tree buffer                501      75.4       0.832        2.001     0.0013     2.835
+   repair buffer                   1838     160.7       0.041        0.230     0.0005     0.272
+   rebuilt logic                   1540     170.7       0.106        0.082     0.0007     0.189
+   hold buffer, shift              1603     126.2       0.055        0.014     0.0002     0.070
+   hold buffer, functional         1152      93.6       0.029        0.020     0.0001     0.049
+   clock gate                        33      22.7       0.016        0.001     0.0000     0.017
+   spare                            640      57.2       0.000        0.000     0.0005     0.000
+   hold buffer, both                 35       2.7       0.000        0.000     0.0000     0.000
 
-Hold buffers are 2,786 (1,146 functional, 1,609 shift, 31 on both), against 5,808 in release 1.1 and
-7,250 in the baseline, with the repair's margin as released; routed hold at FF is +7.7 ps in both modes
-(release 1.1: +3.8 and +0.4 ps). Of the cells other than macros, 66.2% are RVT, 29.7% LVT and 4.2% SLVT.
-The logic leaks 0.300 mW at SS (release 1.1: 0.652 mW), by the flow's estimate at SS on the final layout.
+Hold buffers are 2,790 (1,152 functional, 1,603 shift, 35 on both), against 5,808 in release 1.1 and
+7,250 in the baseline, with the repair's margin as released; routed hold at FF is +7.9 ps in both modes
+(release 1.1: +3.8 and +0.4 ps). Of the cells other than macros, 66.9% are RVT, 28.7% LVT and 4.4% SLVT.
+The logic leaks 0.302 mW at SS (release 1.1: 0.652 mW), by the flow's estimate at SS on the final
+layout.
+
+Against release 1.1, the clock group fell by 1.47 mW of the 2.03 mW (A1 and A3, and 0.14 mW of A2's at
+the clock stage) and the sequential and combinational groups by 0.57 mW (mostly A2), while the relayout
+alone had added 0.06 mW. Leakage, which the goal
+does not count, fell from 1.102 to 1.067 mW at TT, nearly all of it the SRAMs' 1.031 mW.

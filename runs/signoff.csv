@@ -55,3 +55,18 @@ phmm_engine_g7500_eco2,setup_slack_ns,0.047499
 phmm_engine_g7500_eco2,synth_cells,45955
 phmm_engine_g7500_eco2,timed_endpoints,38850
 phmm_engine_g7500_eco2,wire_length_um,350055
+phmm_engine_lp,bench_bound_pct,91.4
+phmm_engine_lp,cell_area_um2,7504.87
+phmm_engine_lp,core_area_um2,26761.9
+phmm_engine_lp,die_area_um2,26873.9
+phmm_engine_lp,excepted_endpoints,4
+phmm_engine_lp,exceptions,4
+phmm_engine_lp,hold_slack_ns,0.007927
+phmm_engine_lp,logic_power_mw,15.4417
+phmm_engine_lp,max_delays_ns,1.25
+phmm_engine_lp,period_ns,1.25
+phmm_engine_lp,power_mw,52.9267
+phmm_engine_lp,setup_slack_ns,0.048366
+phmm_engine_lp,synth_cells,44524
+phmm_engine_lp,timed_endpoints,38850
+phmm_engine_lp,wire_length_um,326163

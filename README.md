@@ -7,8 +7,9 @@ reference model in `model/`. Pairs and cost tables arrive on a 128-bit AXI4-Stre
 32-bit valid/ready output, and an AXI4-Lite register file runs on a 400 MHz clock divided from the 800 MHz
 core clock. It is a flat hard macro of 207.36 by 129.6 um in ASAP7 with eight SRAMs, for a chip top that
 arrays 32 copies. Release 1.2 adds a grade of the same block for a 937.5 MHz core clock, on the same
-outline and pins (section "Release 1.2"), and release 1.3 changes that grade's register file in metal
-alone (section "Release 1.3").
+outline and pins (section "Release 1.2"), release 1.3 changes that grade's register file in metal
+alone (section "Release 1.3"), and release 1.4 lays the 800 MHz engine out afresh for the logic's power,
+as a drop-in for release 1.1 (section "Release 1.4").
 
 ![Floorplan of phmm_engine](doc/images/phmm_engine_overview.png)
 
@@ -274,7 +275,7 @@ and release 1.3 in R9b, whose per-PE tables name the commit checked out.
 | Power on the workload | - | 64.8 mW, estimate | R9, 704fe38 |
 | Scan | 8 chains, shift at 100 MHz | 8 chains of 1,162 flops in release 1.2's order, each shifts its pattern through | R9, 704fe38 |
 | DRC, LVS | no class of error beyond a stock block's; clean | 0 markers beyond a stock block's; clean (metal traced, SRAMs as black boxes) | R9, 704fe38 |
-| Coverage, mutants, faults | 90% of lines and branches; mutants; faults of the change | 100% of lines, 99.8% of branches; 100% of mutants and of control mutants killed; 5 of 5 faults caught, 6 of 6 with f6 in F2 | R9, 704fe38; F2, 0cd6f63 |
+| Coverage, mutants, faults | 90% of lines and branches; mutants; faults of the change | 100% of lines, 99.8% of branches; 100% of mutants and of control mutants killed; 5 of 5 faults caught, 6 of 6 with f6 in F2, 7 of 7 with f7 in F3 | R9, 704fe38; F2, 0cd6f63; F3, 4da7b8a |
 
 `make eco2-layout` writes the hand-off views to `build/g7500_eco2/views/`, under release 1.2's names and
 with `manifest.txt`, which gives the release and each file's checksum and says whether it equals release
@@ -291,11 +292,98 @@ Open or thin in release 1.3:
 - M4 and V3 change as well as V1 to M3, because a reused net is routed whole. A route that adds only a
   branch to a held net would keep them, and the router cannot end a route on a held wire.
 - The checks of a write cut by an AXI4-Lite reset (no response raised but the right one, none after the
-  reset) have no fault of their own, so they have not been seen to fail. The check of a write to ID as the
-  first access after the reset was seen to fail on fault `f6_read_only_after_first_write` (run F2), which
-  was added after R9 and RL4, so their faults check ran five faults, not six.
+  reset) were seen to fail on fault `f7_response_kept_over_reset` (run F3, added with release 1.4), and
+  the check of a write to ID as the first access after the reset on fault
+  `f6_read_only_after_first_write` (run F2). Both faults came after R9 and RL4, whose faults check ran
+  five faults; F3 ran all seven (the faults check alone, on R9's build), and R10 ran them again.
 - The spare kits hold no flop, and kit 4 has no free AO22 and kit 75 no free OAI21 any more.
 - Everything open for release 1.2 stays.
+
+## Release 1.4
+
+Release 1.4 lays the 800 MHz engine out afresh for the logic's power, as a drop-in for release 1.1: the
+same RTL (release 1.1's copy, proved equal to the netlist), ports, pins, pin order, outline, constraints
+and timing targets, with release 1.2's spare kits. The chip top carries the engine 32 times, and on the
+released workload the logic of each now draws 15.44 mW instead of 17.48 mW at the sign-off command's power
+corner, 11.6% less, so each engine draws 52.93 mW instead of 54.96 mW (2.0 mW less, 65 mW over 32, in
+run R10). The SRAMs' 37.5 mW (their Liberty power, nearly all of it their clock pins on every edge, and the
+specification's 19.2 mW allowance) are unchanged. The plan was reviewed before it was filed (rows P1 to P5
+of `doc/design_review.rst`), and releases 1.0 to 1.3 are unchanged.
+
+![Routed layout of release 1.4](doc/images/phmm_engine_lp_routed.png)
+
+The power record (`runs/l1_power_record.rst`) measured release 1.1 by group and by cell purpose, laid out
+a baseline with the released settings (17.53 mW of logic, +0.06 mW from the relayout alone), and
+correlated the flow's own estimate, which runs the workload on the netlist of the stage being judged
+(`make lp-estimate`), with the sign-off command: within 0.06% on the final layout, 1.9% high at the clock
+stage. Three attempts, each aimed at dynamic power at the typical corner, took the logic there (savings by
+the flow's estimate at the clock stage):
+
+- A1, the clock tree's cells: small buffers (BUFx4f) at the registers' clusters, BUFx12 kept in the trunk,
+  since a tree of small cells throughout came to 406 ps of insertion against 350 ps (-1.1 mW);
+- A2, size and threshold recovery on the paths with slack, with RVT cells allowed, whose internal power at
+  the typical corner is lower, keeping 30 ps of setup slack (-0.7 mW; fewer than half the hold buffers);
+- A3, clusters of up to 32 registers instead of 16 (-0.5 mW).
+
+A3's first layout broke the sign-off command's limit of 60 ps on the registers' clock edges at TT (83.5 ps,
+run L4), so the clock stage now aims the tree's slew and takes a cluster's buffer a size up while its
+edge is slow (116 buffers in R10), for about 0.2 mW. A kit of spare gates also goes amid any PE that
+release 1.2's grid rule leaves without one (PE 8 here), so that every PE's region holds one. The
+floorplan, pins and SRAM places are release 1.0's; the picture is drawn by `make lp-layout` in run R10,
+and the floorplan is
+[doc/images/phmm_engine_lp_overview.png](doc/images/phmm_engine_lp_overview.png).
+
+Ideas that need RTL are left for a later release, with their estimates in the power record: gating each
+SRAM's clock by its enable (about 15 mW of the SRAMs' own power on this workload, where the enables are
+high 0 to 28% of the time) and gating the PEs in a strip's last rows (about 0.8 mW).
+
+Run R10 (`make signoff RUN_NAME=R10 SIGNOFF_FLAGS=--record THREADS=8` on a clean clone of 87d3f93,
+`runs/r10_signoff.rst`, 115 minutes) built all five configurations from committed files, signed off
+releases 1.0, 1.1 and 1.2 again with their figures unchanged (`SIGNOFF PASS`, 29, 30 and 29 checks),
+gave release 1.3 `SIGNOFF OPEN` on its one `tool:` row as in R9 (29 passed, its seven faults caught), and
+ended `SIGNOFF PASS phmm_engine_lp: 29 passed` for release 1.4, with every own check passing on all five
+layouts. Its last step, the release run RL5 (`signoff run signoff/phmm_engine_lp.toml --release`), ended
+`SIGNOFF PASS phmm_engine_lp: 30 passed`, the record check passing against R10's figures. Release 1.4 is
+signed off; the path classes of its layout came from R10b, run on R10's build after R10.
+
+| Target | Limit | Release 1.4 | Run, commit |
+| --- | --- | --- | --- |
+| Function | release 1.1's RTL | equiv and rtl pass; placed netlist proved equal in CI | R10, 87d3f93 |
+| Outline, ports, pins, pin order | release 1.1's | equal (frozen check against release 1.0's final DEF; view check: LEF outline and 292 pins equal to release 1.1's) | R10, 87d3f93 |
+| Logic power on the workload (`power_mw - macro_power_mw`) | at most 15.728 mW (90% of release 1.1's 17.476 mW in R9) | 15.442 mW (power_mw 52.927 mW, of which 37.485 mW the SRAMs); 15.432 mW by the flow's estimate | R10, 87d3f93 |
+| Cell area | at most 7,793.97 um2 (release 1.1's) | 7,504.9 um2, spare kits included | R10, 87d3f93 |
+| Core clock, setup at SS with 5% OCV and 38 ps uncertainty | 1.25 ns | +48.4 ps | R10, 87d3f93 |
+| Hold at FF, 8 ps uncertainty, margin of repair as released | met in both modes | +7.9 ps functional, +7.9 ps in scan shift; +26.5 ps at SS | R10, 87d3f93 |
+| Delete loop of every PE | met, no exception | worst setup +45.9 ps at SS (PE 7), worst hold +40.0 ps at FF (PE 4), no exception on any PE path | R10, 87d3f93 |
+| Clock insertion delay | 350 ps (clk), 420 ps (axil_clk) | 276.3 to 346.5 ps (clk) and 289.9 to 296.8 ps (axil_clk) at SS, 162.3 to 215.1 ps (clk) at FF | R10, 87d3f93 |
+| Clock skew | 80 ps | 63.1 ps in sign-off, 70.3 ps at SS and 52.9 ps at FF over every sink | R10, 87d3f93 |
+| Clock-pin slew at TT | 60 ps (the command's ASAP7 bar) | 53.6 ps (release 1.1: 40.1 ps) | R10, 87d3f93 |
+| Cycle bound | at most 100% | 91.4% on the workload run | R10, 87d3f93 |
+| Placed cells | about 50,000 | 50,627, of which 640 spare gates and ties (release 1.1: 53,546) | R10, 87d3f93 |
+| SLVT share | at most 28% | 4.43% (2,241 cells); 66.9% RVT, 28.7% LVT | R10, 87d3f93 |
+| Leakage at SS (not in the goal) | - | 0.302 mW of logic, against 0.652 mW for release 1.1 (the flow's estimate at SS on R10's final DEF) | R10's layout, 87d3f93 |
+| Static IR drop | 3% a rail | 0.91% on VDD (estimate) | R10, 87d3f93 |
+| Scan | 8 chains, shift at 100 MHz | 8 chains of 1,162 flops, each shifts its pattern through | R10, 87d3f93 |
+| Spare cells | release 1.2's kits | 560 gates in 80 kits, the 79 of the grid and units and one amid PE 8; every PE and unit holds some, no functional cell more than 17.6 um from one | R10, 87d3f93 |
+| DRC, LVS | no class of error beyond a stock block's; clean | 0 markers beyond a stock block's; clean (metal traced, SRAMs as black boxes) | R10, 87d3f93 |
+| Coverage, mutants | 90%; mutants | 100% of lines, 99.8% of branches; 100% of mutants and control mutants | R10, 87d3f93 |
+| Flow against sign-off | within 5 ps | within 2.4 ps on the 30 endpoints compared | R10, 87d3f93 |
+
+`make lp-layout` writes the hand-off views to `build/lp/views/` (`doc/integration.rst`, section
+"Release 1.4", with its power by group against release 1.1's). Its per-PE table is `doc/timing_pe_lp.rst`,
+a copy of the one that R10 wrote to `build/lp/layout/reports/timing_pe.rst`.
+
+Open or thin in release 1.4:
+
+- The clock tree's margins are thin: insertion up to 346.5 ps against 350 ps, set by the registers behind
+  PE 5's clock gate, and clock-pin slew 53.6 ps against 60 ps at TT.
+- The SRAMs draw 71% of the engine's power on this workload, and the two ideas that would cut it or the
+  PEs' idle clocks need RTL changes.
+- Release 1.4 is a new layout, not an ECO, so metal-only changes of release 1.1 do not apply to it, and
+  its scan chains' order is new.
+- The flow's power estimate leaves out glitches, as the sign-off command's does.
+- Everything open for release 1.0 stays: SRAM figures are estimates, DRC samples windows as the command
+  draws them, LVS traces metal only, and the timing models' clock-to-output arcs lack the 5% derate.
 
 ## Building and testing
 
@@ -306,11 +394,17 @@ bench runs at 1.0666 ns, and the 1.3 copy of the grade) with coverage and mutant
 equivalence of the placed netlist with the RTL, the floorplan check, the own checks' selftests and the
 register file's saturation test. The grade is then taken as a level of its own: its synthesis, its flow
 through placement on its floorplan, `signoff run --early` on that DEF, the proof of the placed netlist
-against its RTL, and the floorplan and scan-target check. The run ends with a line that counts the steps
-and took 14.0 minutes on a clean clone of 3b942e3, with an empty environment but for `PATH` (11 passed, 0 failed; release 1.2's took 19.0 minutes). `.ci/run` calls it. `make signoff` runs outside
-CI; what CI leaves to it is the grade's layout after placement, its sign-off and its own checks, and all of
-release 1.3 but its lock, design, bench, coverage and mutants checks: its faults, the patch plan and its proof (which need release 1.2's routed netlist, which CI does not build), the ECO's
-layout, its sign-off and its own checks.
+against its RTL, and the floorplan and scan-target check. Release 1.4 is taken as a level the same way:
+release 1.1's synthesis, its flow through placement on its own settings, `signoff run --early` on that
+DEF, the proof of the placed netlist against release 1.1's RTL, and the floorplan and scan-target check
+(its function is release 1.1's, whose lock, design, bench, coverage and mutants checks CI already runs).
+The run ends with a line that counts the steps and took 16.5 minutes on a clean clone of 87d3f93, with an
+empty environment but for `PATH`, while run R10 shared the machine (12 passed, 0 failed; release 1.3's took 14.0
+minutes). `.ci/run` calls it. `make signoff` runs outside CI; what CI leaves to it is the grade's and
+release 1.4's layouts after placement, their sign-off, release 1.4's power and release runs and the own
+checks of both, and all of release 1.3 but its lock, design, bench, coverage and mutants checks: its
+faults, the patch plan and its proof (which need release 1.2's routed netlist, which CI does not build),
+the ECO's layout, its sign-off and its own checks.
 
 | Target | What it does |
 | --- | --- |
@@ -325,7 +419,7 @@ layout, its sign-off and its own checks.
 | `make view-check` | the views read back at a top with one instance of the block |
 | `make pe-table` | the per-PE delete-loop table, in `build/layout/reports/timing_pe.rst` (`doc/timing_pe.rst` is R4's copy) |
 | `make correlation` | the flow's slack against a sign-off run's on the worst endpoints |
-| `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the own checks, for release 1.0, the ECO of release 1.1, the 937.5 MHz grade and its metal-only ECO of release 1.3 |
+| `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the own checks, for release 1.0, the ECO of release 1.1, the 937.5 MHz grade, its metal-only ECO of release 1.3 and release 1.4, then release 1.4's release run |
 | `make eco-source` | the 1.1 copy of the sources, with the patches of `eco/eco1`, in `build/eco1/src/` |
 | `make eco-bench` | all twelve testbench runs of release 1.1 in the simulator |
 | `make eco-layout` | the ECO of release 1.1 on release 1.0's final database, its views and pictures, into `build/eco1/` |
@@ -345,9 +439,16 @@ layout, its sign-off and its own checks.
 | `make eco2-signoff` | the sign-off command and the own checks on the ECO's layout |
 | `make eco2-masks` | the ECO's GDS against release 1.2's, mask by mask |
 | `make eco2-timing` | endpoint slack of release 1.2 and 1.3 in both modes at SS and FF |
+| `make lp-place` | release 1.4 through placement into `build/lp/layout/` (`LP_VARIANT=lp_base` the baseline, or an attempt of the power record, in `build/NAME/`) |
+| `make lp-layout` | release 1.4 to GDS, its views in `build/lp/views/` and its pictures |
+| `make lp-views` | release 1.4's hand-off views alone, from its built layout |
+| `make lp-signoff` | the sign-off command and the own checks on release 1.4's layout |
+| `make lp-release` | the sign-off command's release run of release 1.4 |
+| `make lp-power` | the sign-off command's power check alone on a layout of release 1.4 or its record |
+| `make lp-estimate LP_STAGE=...` | the flow's power estimate of a stage (`LP_CORNER=SS` for the leakage at SS) |
 
-`make signoff RUN_NAME=R9 SIGNOFF_FLAGS=--record THREADS=8` is the form that made run R9 (R8 for releases 1.0
-to 1.2, R6 for releases 1.0 and 1.1, R4 for release 1.0 alone).
+`make signoff RUN_NAME=R10 SIGNOFF_FLAGS=--record THREADS=8` is the form that made run R10 (R9 for releases
+1.0 to 1.3, R8 for releases 1.0 to 1.2, R6 for releases 1.0 and 1.1, R4 for release 1.0 alone).
 
 The project needs the machine's `signoff` command (version 1.6 or later), which is its sign-off, and the
 synthesis, simulation, layout and equivalence tools named in `tools/README.rst`, together with OpenROAD,
@@ -357,7 +458,7 @@ Verilator, KLayout, make and Python 3. The ASAP7 platform is read from `$FLOW_HO
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification, interface, design review table, integration notes, the 937.5 MHz grade, per-PE timing reports of 1.0, 1.1, the grade and 1.3 |
+| `doc/` | specification, interface, design review table, integration notes, the 937.5 MHz grade, per-PE timing reports of 1.0, 1.1, the grade, 1.3 and 1.4 |
 | `model/` | bit-exact reference model, vector generator, unit tests |
 | `rtl/` | SystemVerilog, one module per file, and the SRAM models |
 | `tb/` | the top-level testbench, the power-up and scan shift benches |
@@ -365,8 +466,8 @@ Verilator, KLayout, make and Python 3. The ASAP7 platform is read from `$FLOW_HO
 | `constraints/` | SDC of the modes `func` and `shift`, and the grade's `func` SDC |
 | `flow/` | layout scripts and their make rules |
 | `checks/` | the project's own checks |
-| `designs/` | design descriptions of release 1.0, the 1.1 copy, the 937.5 MHz grade and its 1.3 copy |
-| `signoff/` | sign-off configurations of release 1.0, the 1.1 ECO, the 937.5 MHz grade and its 1.3 ECO, locked limits, open items |
+| `designs/` | design descriptions of release 1.0, the 1.1 copy, the 937.5 MHz grade, its 1.3 copy and release 1.4 |
+| `signoff/` | sign-off configurations of release 1.0, the 1.1 ECO, the 937.5 MHz grade, its 1.3 ECO and release 1.4, locked limits, open items |
 | `eco/` | releases 1.1 and 1.3 as patches on the released sources, the faults of each change, and the 1.3 patch plan |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and the power record of release 1.4 |
 | `tools/` | tool commands, synthesis script, equivalence job, versions |
