@@ -113,4 +113,6 @@ CI
 ``.ci/run`` on a clean clone of 87d3f93 with an empty environment but for ``PATH``, while R10 shared the
 machine: ``ci: 12 passed, 0 failed`` in 990 s. The release 1.4 level (release 1.1's synthesis, placement,
 ``signoff run --early`` on the placed DEF, the proof of the placed netlist, the floorplan check) is step
-``lp``. An earlier clone at 20c7cc5 also passed, 12 of 12 in 1,297 s.
+``lp``. An earlier clone at 20c7cc5 also passed, 12 of 12 in 1,297 s, and a clone of 7fb034a, which adds
+only the records, the attempts' settings files and the path classes of ``make lp-checks``, passed 12 of
+12 in 749 s with the machine otherwise idle.

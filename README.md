@@ -398,9 +398,9 @@ against its RTL, and the floorplan and scan-target check. Release 1.4 is taken a
 release 1.1's synthesis, its flow through placement on its own settings, `signoff run --early` on that
 DEF, the proof of the placed netlist against release 1.1's RTL, and the floorplan and scan-target check
 (its function is release 1.1's, whose lock, design, bench, coverage and mutants checks CI already runs).
-The run ends with a line that counts the steps and took 16.5 minutes on a clean clone of 87d3f93, with an
-empty environment but for `PATH`, while run R10 shared the machine (12 passed, 0 failed; release 1.3's took 14.0
-minutes). `.ci/run` calls it. `make signoff` runs outside CI; what CI leaves to it is the grade's and
+The run ends with a line that counts the steps and took 12.5 minutes on a clean clone of 7fb034a, with an
+empty environment but for `PATH` (12 passed, 0 failed; 16.5 minutes at 87d3f93 while run R10 shared the
+machine; release 1.3's took 14.0 minutes). `.ci/run` calls it. `make signoff` runs outside CI; what CI leaves to it is the grade's and
 release 1.4's layouts after placement, their sign-off, release 1.4's power and release runs and the own
 checks of both, and all of release 1.3 but its lock, design, bench, coverage and mutants checks: its
 faults, the patch plan and its proof (which need release 1.2's routed netlist, which CI does not build),
