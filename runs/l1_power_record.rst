@@ -65,7 +65,7 @@ Ideas that need RTL, left for a later release:
   0% (boundary 1 and 3), 23% (cost table), 6% (haplotype, read buffers) of the time (the sign-off
   command's activity of ``ce_in``), so a gate in front of each clock pin would save about 15 mW of the
   18.3 mW Liberty power (2.152 mW times the share of time each enable is low), at the cost of eight clock
-  gates. The eqcheck-style proof compares macros at their pins, so this changes the netlist's function at
+  gates. The equivalence proof compares macros at their pins, so this changes the netlist's function at
   the SRAMs' clock pins and needs the RTL to carry the gates.
 - Gating the PEs in a strip's last rows. On the workload 11% of the PE-cycles of its strips are idle rows
   of a last strip (from the pairs' R and H and the bound's H + 3N + 8 cycles a strip), so gating them
