@@ -11,7 +11,8 @@ LP_DIR = build/$(LP_VARIANT)
 LP_DESIGN := designs/phmm_engine_lp.json
 LP_CONFIG := signoff/phmm_engine_lp.toml
 LP_SETTINGS = flow/phmm_engine/$(LP_VARIANT).tcl
-LP_SETTINGS_FILES := flow/phmm_engine/lp_base.tcl $(GRADE_SETTINGS) $(GRADE_PINS)
+# release 1.4 reads lp.tcl alone; the power record's attempts read their chain of files
+LP_SETTINGS_FILES = $(if $(filter lp,$(LP_VARIANT)),,$(wildcard flow/phmm_engine/lp_*.tcl) $(GRADE_SETTINGS)) $(GRADE_PINS)
 LP_LAYOUT_DIR = $(LP_DIR)/layout
 LP_VIEWS_DIR = $(LP_DIR)/views
 LP_SIGNOFF_OUT = build/signoff/phmm_engine_$(LP_VARIANT)
@@ -84,10 +85,24 @@ lp-eq: lp-place
 lp-views: $(ECO_NETLIST)
 	@$(lp_make) views
 
+# release 1.4's settings file against the power record's chain of files, and the comparison seen to
+# fail on a copy with one setting changed
+lp-settings-compare:
+	tclsh flow/lib/settings_compare.tcl $(abspath flow) flow/phmm_engine/lp_chain.tcl flow/phmm_engine/lp.tcl
+
+lp-settings-compare-selftest:
+	@mkdir -p build/checks/settings
+	@sed 's/^set clock_max_sink_slew 75$$/set clock_max_sink_slew 70/' flow/phmm_engine/lp.tcl > build/checks/settings/lp_bad.tcl
+	@! cmp -s flow/phmm_engine/lp.tcl build/checks/settings/lp_bad.tcl || { echo "FAIL the changed copy was not written"; exit 1; }
+	@if tclsh flow/lib/settings_compare.tcl $(abspath flow) flow/phmm_engine/lp_chain.tcl build/checks/settings/lp_bad.tcl \
+	  > build/checks/settings/lp_bad.rpt; then echo "FAIL the comparison passed a changed setting"; exit 1; fi
+	@grep -q "^clock_max_sink_slew: 75 against 70" build/checks/settings/lp_bad.rpt || { echo "FAIL the change went unnamed"; exit 1; }
+	@echo "settings comparison selftest: pass"
+
 clean-lp:
 	rm -rf $(LP_DIR) $(LP_SIGNOFF_OUT)
 
 .PHONY: lp-place lp-clock lp-layout lp-estimate lp-signoff lp-power lp-checks lp-path-classes lp-release \
-  lp-floorplan-check lp-eq lp-views clean-lp
+  lp-floorplan-check lp-eq lp-views lp-settings-compare lp-settings-compare-selftest clean-lp
 
 .DEFAULT_GOAL := $(lp_default_goal)
