@@ -6,6 +6,7 @@ include flow/eco.mk
 include flow/grade.mk
 include flow/metal_eco.mk
 include flow/lp.mk
+include flow/compact.mk
 include checks/unit.mk
 include checks/spares.mk
 include checks/power.mk
@@ -99,16 +100,28 @@ RUN_NAME ?= local
 SIGNOFF_SELFTESTS ?= view-check-selftest checks-selftest
 
 # release 1.0, the eco of release 1.1 on its final database, the 937.5 MHz grade of release 1.2, its
-# metal-only eco of release 1.3 and release 1.4 laid out for power, whose release run ends it
+# metal-only eco of release 1.3, release 1.4 laid out for power and release 1.5 on the compact outline,
+# each with its own checks, then the unit tests and the release runs of 1.4 and 1.5. Every step runs,
+# and the last line counts those that failed.
+SIGNOFF_STEPS := signoff-1.0 eco-signoff grade-signoff eco2-signoff lp-signoff compact-signoff signoff-units \
+  lp-release compact-release
+
 signoff: signoff-layout views
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff step $$step"; \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff step $$step failed"; }; \
+	done; \
+	echo "signoff: $(words $(SIGNOFF_STEPS)) steps, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-1.0: signoff-layout views
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory signoff-checks
-	$(MAKE) --no-print-directory eco-signoff
-	$(MAKE) --no-print-directory grade-signoff
-	$(MAKE) --no-print-directory eco2-signoff
-	$(MAKE) --no-print-directory lp-signoff
-	$(MAKE) --no-print-directory regfile-saturation regfile-saturation-selftest
-	$(MAKE) --no-print-directory lp-release
+
+signoff-units:
+	$(MAKE) --no-print-directory regfile-saturation regfile-saturation-selftest lp-settings-compare \
+	  lp-settings-compare-selftest compact-floorplan-check-test
 
 signoff-checks: $(FINAL_DEF) $(FINAL_NETLIST)
 	@status=0; \
@@ -128,7 +141,7 @@ signoff-checks: $(FINAL_DEF) $(FINAL_NETLIST)
 	exit $$status
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := model function mutants synth place early eq floorplan selftest unit grade lp
+CI_STEPS := model function mutants synth place early eq floorplan selftest unit grade lp compact
 
 ci:
 	@passed=0; failed=0; \
@@ -207,9 +220,20 @@ ci-lp: lp-place
 	$(MAKE) --no-print-directory lp-eq
 	@$(lp_make) floorplan-check
 
+# release 1.5 through placement on the compact outline, its constraints on what that placed, the proof
+# of the placed netlist against release 1.1's RTL, the floorplan check and its self-test (release 1.0's
+# arrangement on the compact outline and two scan pins exchanged must fail), and release 1.4's settings
+# file against the power record's chain
+ci-compact: compact-place
+	$(MAKE) --no-print-directory early CONFIG=$(COMPACT_CONFIG) EARLY=$(COMPACT_LAYOUT_DIR)/6_place.def \
+	  EARLY_OUT=build/ci/compact_early
+	$(MAKE) --no-print-directory compact-eq
+	@$(compact_make) floorplan-check
+	@$(MAKE) --no-print-directory compact-floorplan-check-test lp-settings-compare lp-settings-compare-selftest
+
 clean: clean-layout
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BENCH_DIR) build/ci
 
-.PHONY: synth sizing eq bench mutants early signoff signoff-checks ci clean $(addprefix ci-,$(CI_STEPS)) \
+.PHONY: synth sizing eq bench mutants early signoff signoff-1.0 signoff-units signoff-checks ci clean $(addprefix ci-,$(CI_STEPS)) \
   ci-function-1.0 ci-function-1.1 ci-function-1.2 ci-function-1.3 ci-mutants-1.0 ci-mutants-1.1 ci-mutants-1.3
 .DELETE_ON_ERROR:

@@ -201,6 +201,11 @@ def check_utilization(checker, design, masters, settings, label):
         elif "WELLTAP" not in kind and "ENDCAP" not in kind:
             cells += width * height
     utilization = (cells + macros) / area_of(die)
+    if setting(settings, "utilization_at_least", int):
+        checker.result("utilization", utilization >= target,
+                       f"{100 * utilization:.1f}% of the die at the {label} (at least {100 * target:.0f}%, "
+                       f"cells {cells:.0f} um2, macros {macros:.0f} um2)")
+        return
     checker.result("utilization", abs(utilization - target) <= tolerance,
                    f"{100 * utilization:.1f}% of the die at the {label} (target {100 * target:.0f}%, "
                    f"cells {cells:.0f} um2, macros {macros:.0f} um2)")
@@ -238,9 +243,166 @@ def check_array(checker, design, masters, settings, label):
         checker.result("array_density", False, "the DEF has no regions or groups for the array")
         return
     density = member_area / region_area
+    limit = settings.get("array_density_limit", [])
+    if limit:
+        # the array's cells grow from synthesis to the routed layout by array_growth, which release 1.4
+        # measured; what they would take routed is held to the limit
+        limit = float(limit[0])
+        growth = setting(settings, "array_growth", float)
+        checker.result("array_density", density * growth <= limit,
+                       f"{100 * density:.1f}% in the array's {len(design['regions'])} regions at the {label} "
+                       f"({member_area:.0f} of {region_area:.0f} um2), {100 * density * growth:.1f}% routed at "
+                       f"a growth of {growth}, limit {100 * limit:.0f}%")
+        return
     checker.result("array_density", density <= target + margin,
                    f"{100 * density:.1f}% in the array's {len(design['regions'])} regions at the {label} "
                    f"({member_area:.0f} of {region_area:.0f} um2, limit {100 * (target + margin):.0f}%)")
+
+
+def inside(box, x, y):
+    return box[0] <= x < box[2] and box[1] <= y < box[3]
+
+
+def check_regions(checker, design, masters, settings, label):
+    """Density of each region of the rows on the given DEF: the array's PE regions together, each channel between
+    facing macro columns (outside the array), the interface strip and the rest. A placed DEF's cells grow to the
+    routed layout by region_growth, which release 1.4 measured; a routed DEF counts as it is."""
+    limit = settings.get("region_density_limit", [])
+    if not limit:
+        return
+    limit = float(limit[0])
+    routed = any(design["routed_layers"].values())
+    array_growth = 1.0 if routed else setting(settings, "array_placed_growth", float)
+    other_growth = 1.0 if routed else setting(settings, "region_placed_growth", float)
+    least = setting(settings, "region_least_area", float)
+    interface = setting(settings, "interface_width", float)
+    margin = setting(settings, "core_margin_y", float)
+    die = design["die"]
+    blocked = []
+    columns = []
+    for name, component in design["components"].items():
+        if masters[component["master"]][2][:1] != ["BLOCK"] or not component["placed"]:
+            continue
+        box = outline(component, masters)
+        halo = component["halo"] or (0.0, 0.0, 0.0, 0.0)
+        blocked.append((box[0] - halo[0], box[1] - halo[1], box[2] + halo[2], box[3] + halo[3]))
+        columns.append((box[0] - halo[0], box[2] + halo[2]))
+    if not blocked:
+        checker.result("region_density", False, "the DEF has no placed macros")
+        return
+    band_top = max(box[3] for box in blocked)
+    region_boxes = [box for boxes in design["regions"].values() for box in boxes]
+
+    def zone(x, y):
+        if y < die[1] + margin or y > die[3] - margin:
+            return None
+        if any(inside(box, x, y) for box in region_boxes):
+            return "array"
+        if any(inside(box, x, y) for box in blocked):
+            return None
+        if y < band_top:
+            if x < die[0] + interface:
+                return "interface strip"
+            west = [right for left, right in columns if right <= x]
+            east = [left for left, right in columns if left > x]
+            if west and east:
+                return f"between x {max(west):.1f} and {min(east):.1f}"
+        return "rest"
+
+    rows = {}
+    step_x, step_y = 0.5, 0.27
+    y = die[1] + step_y / 2
+    while y < die[3]:
+        x = die[0] + step_x / 2
+        while x < die[2]:
+            name = zone(x, y)
+            if name:
+                rows[name] = rows.get(name, 0.0) + step_x * step_y
+            x += step_x
+        y += step_y
+    used = {}
+    for component in design["components"].values():
+        width, height, kind = masters[component["master"]]
+        if kind[:1] == ["BLOCK"] or not component["placed"] or "SPACER" in kind or \
+                component["master"].startswith(("FILLER", "DECAP")):
+            continue
+        x, y = component["placed"]
+        name = zone(x + width / 2, y + height / 2)
+        used[name] = used.get(name, 0.0) + width * height
+    problems, lines, small = [], [], []
+    for name in sorted(rows):
+        density = used.get(name, 0.0) / rows[name]
+        text = f"{name} {100 * density:.1f}% of {rows[name]:.0f} um2"
+        if rows[name] < least:
+            small.append(text)
+            continue
+        growth = array_growth if name == "array" else other_growth
+        lines.append(text + (f" ({100 * density * growth:.1f}% routed)" if growth != 1.0 else ""))
+        if density * growth > limit:
+            problems.append(name)
+    stage = "routed" if routed else f"placed, growth to routed {array_growth} in the array and {other_growth} elsewhere"
+    checker.result("region_density", not problems and bool(lines),
+                   f"at the given stage ({stage}), limit {100 * limit:.0f}%: " + "; ".join(lines) +
+                   (f"; over the limit: {', '.join(problems)}" if problems else "") +
+                   (f"; slivers under {least:g} um2 not held: {'; '.join(small)}" if small else ""))
+
+
+def check_pin_order(checker, design, settings):
+    """The order of the signal pins along each edge against a table of place_pin commands."""
+    reference = settings.get("pin_order_reference", [])
+    if not reference:
+        return
+    path = reference[0]
+    if not os.path.isabs(path):
+        path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", path)
+    table = {}
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r"place_pin -pin_name \{([^}]+)\} .*-location \{(\S+) (\S+)\}", line)
+            if found:
+                table[found.group(1)] = (float(found.group(2)), float(found.group(3)))
+    if not table:
+        checker.result("pin_order", False, f"no place_pin line in {path}")
+        return
+    width = max(x for x, _ in table.values())
+    height = max(y for _, y in table.values())
+
+    def edge_of(x, y, right, top):
+        if x < 0.2:
+            return "west", y
+        if y < 0.2:
+            return "south", x
+        if y > top - 0.2:
+            return "north", x
+        if x > right - 0.2:
+            return "east", y
+        return None, None
+
+    die = design["die"]
+    placed, expected, problems = {}, {}, []
+    for name, (x, y) in table.items():
+        edge, position = edge_of(x, y, width + 0.1, height + 0.1)
+        expected.setdefault(edge, []).append((position, name))
+        pin = design["pins"].get(name)
+        if not pin or not pin["boxes"]:
+            problems.append(f"{name} is not placed")
+            continue
+        box = pin["boxes"][0]
+        edge_here, position_here = edge_of((box[0] + box[2]) / 2 - die[0], (box[1] + box[3]) / 2 - die[1],
+                                           die[2] - die[0], die[3] - die[1])
+        if edge_here != edge:
+            problems.append(f"{name} on the {edge_here} edge, not the {edge}")
+            continue
+        placed.setdefault(edge, []).append((position_here, name))
+    for edge in sorted(expected, key=str):
+        order = [name for _, name in sorted(placed.get(edge, []))]
+        reference_order = [name for _, name in sorted(expected[edge])]
+        if order != reference_order:
+            problems.append(f"the order on the {edge} edge differs")
+    checker.result("pin_order", not problems,
+                   "; ".join(problems[:5]) or
+                   f"{len(table)} pins on the edges and in the order of {reference[0]} (" +
+                   ", ".join(f"{len(expected[edge])} {edge}" for edge in sorted(expected, key=str)) + ")")
 
 
 def check_macros(checker, design, masters, sites, settings):
@@ -317,14 +479,29 @@ def check_channels(checker, design, masters, settings, macros):
             [(west[2], east[0], max(west[3], east[3]))]
     channels.sort()
     problems = [] if len(channels) == 3 else [f"{len(channels)} channels between facing macro columns, not 3"]
+    shared = []
     for left, right, high in channels:
         if right - left < width - 1e-6:
             problems.append(f"channel at x {left:.2f} is {right - left:.2f} um wide, under {width}")
-        if not any(block["soft"] and block["box"][0] <= left + 1e-6 and block["box"][2] >= right - 1e-6
-                   and block["box"][3] >= high - 1e-6 for block in design["blockages"]):
-            problems.append(f"channel at x {left:.2f} has no soft blockage over its mouth")
+        if any(block["soft"] and block["box"][0] <= left + 1e-6 and block["box"][2] >= right - 1e-6
+               and block["box"][3] >= high - 1e-6 for block in design["blockages"]):
+            continue
+        # a channel that the array shares has its region over the mouth instead
+        halo = setting(settings, "macro_halo", float)
+        spans = sorted((box[0], box[2]) for boxes in design["regions"].values() for box in boxes
+                       if box[1] < high < box[3])
+        reach = left + halo
+        for start, end in spans:
+            if start <= reach + 1e-6:
+                reach = max(reach, end)
+        if spans and reach >= right - halo - 1e-6:
+            shared.append(left)
+            continue
+        problems.append(f"channel at x {left:.2f} has no soft blockage over its mouth")
     checker.result("channels", not problems,
-                   "; ".join(problems) or f"{len(channels)} channels of at least {width} um with soft blockages over their mouths")
+                   "; ".join(problems) or f"{len(channels)} channels of at least {width} um, "
+                   f"{len(channels) - len(shared)} with soft blockages over their mouths"
+                   + (f" and {len(shared)} shared with the array over theirs" if shared else ""))
 
 
 def check_pins(checker, design, settings):
@@ -439,11 +616,14 @@ def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF to the floorplan and scan targets.")
     parser.add_argument("placed", help="placed DEF")
     parser.add_argument("--floorplan", help="DEF of the floorplan, for its utilization; the placed DEF otherwise")
-    parser.add_argument("--settings", required=True, help="the block's setup.tcl")
+    parser.add_argument("--settings", required=True, action="append",
+                        help="the block's setup.tcl, then any settings file of a release, in the order read")
     parser.add_argument("--lef-dir", required=True, help="folder of the kit's LEF files")
     arguments = parser.parse_args()
 
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings:
+        settings.update(read_settings(path))
     masters, sites = read_lefs(arguments.lef_dir)
     placed = read_def(arguments.placed)
     unknown = sorted({c["master"] for c in placed["components"].values()} - set(masters))
@@ -456,9 +636,11 @@ def main():
     check_outline(checker, placed, settings, "given stage")
     check_utilization(checker, floorplan, masters, settings, label)
     check_array(checker, floorplan, masters, settings, label)
+    check_regions(checker, placed, masters, settings, "given stage")
     macros = check_macros(checker, placed, masters, sites, settings)
     check_channels(checker, placed, masters, settings, macros)
     check_pins(checker, placed, settings)
+    check_pin_order(checker, placed, settings)
     check_layers(checker, placed, settings)
     check_scan(checker, placed, settings)
     if checker.failures:

@@ -244,7 +244,8 @@ def prepare(arguments):
                      f"{found[0] + ' at ' + format(found[1], 'g') + ' ps' if found else 'nothing'}, "
                      f"expected {arguments.period:g} ps")
     if arguments.reference:
-        passed, text = compare_lef(os.path.join(views, f"{DESIGN}.lef"), os.path.join(arguments.reference, f"{DESIGN}.lef"))
+        compare = compare_lef_order if arguments.pin_order else compare_lef
+        passed, text = compare(os.path.join(views, f"{DESIGN}.lef"), os.path.join(arguments.reference, f"{DESIGN}.lef"))
         lines.append(f"{'pass' if passed else 'FAIL'} reference_lef: {text}")
     with open(os.path.join(out, "reference.items"), "w") as handle:
         handle.write("".join(line + "\n" for line in lines))
@@ -438,6 +439,71 @@ def compare_lef(path, reference):
     return True, f"outline {size[0]} by {size[1]} um and all {len(pins)} signal pins equal to {reference}"
 
 
+# a derivative on another outline: its signal pins against the reference's by name, direction, layer, edge
+# and order along each edge, while the places differ
+def pin_edge(shapes, size):
+    width, height = (float(value) for value in size)
+    xs = [value for _, box in shapes for value in (box[0], box[2])]
+    ys = [value for _, box in shapes for value in (box[1], box[3])]
+    reach = 0.2
+    if min(xs) < reach:
+        return "west", (min(ys) + max(ys)) / 2
+    if max(xs) > width - reach:
+        return "east", (min(ys) + max(ys)) / 2
+    if min(ys) < reach:
+        return "south", (min(xs) + max(xs)) / 2
+    if max(ys) > height - reach:
+        return "north", (min(xs) + max(xs)) / 2
+    return None, None
+
+
+def compare_lef_order(path, reference):
+    for file in (path, reference):
+        if not os.path.isfile(file):
+            return False, f"{file} is missing"
+    size, pins = lef_pins(path)
+    reference_size, reference_pins = lef_pins(reference)
+    if not pins or not reference_pins or size is None or reference_size is None:
+        return False, "no outline or no signal pin read"
+    problems = []
+    missing = sorted(set(reference_pins) - set(pins))
+    extra = sorted(set(pins) - set(reference_pins))
+    for label, names in (("missing", missing), ("extra", extra)):
+        if names:
+            problems.append(f"{len(names)} pins {label} ({', '.join(names[:3])})")
+    edges, reference_edges = {}, {}
+    changed = []
+    for name in sorted(set(pins) & set(reference_pins)):
+        direction, shapes = pins[name]
+        reference_direction, reference_shapes = reference_pins[name]
+        layers = sorted({layer for layer, _ in shapes})
+        reference_layers = sorted({layer for layer, _ in reference_shapes})
+        edge, position = pin_edge(shapes, size) if shapes else (None, None)
+        reference_edge, reference_position = (pin_edge(reference_shapes, reference_size) if reference_shapes
+                                              else (None, None))
+        if direction != reference_direction or layers != reference_layers or edge is None or edge != reference_edge:
+            changed.append(name)
+            continue
+        edges.setdefault(edge, []).append((position, name))
+        reference_edges.setdefault(edge, []).append((reference_position, name))
+    if changed:
+        problems.append(f"{len(changed)} pins changed direction, layer or edge ({', '.join(changed[:3])})")
+    out_of_order = []
+    for edge in sorted(reference_edges):
+        order = [name for _, name in sorted(edges.get(edge, []))]
+        reference_order = [name for _, name in sorted(reference_edges[edge])]
+        if order != reference_order:
+            first = next(index for index, (a, b) in enumerate(zip(order, reference_order)) if a != b)
+            out_of_order.append(f"{edge} from {order[first]}")
+    if out_of_order:
+        problems.append(f"pin order differs on {len(out_of_order)} edges ({'; '.join(out_of_order)})")
+    if problems:
+        return False, "; ".join(problems) + f", against {reference}"
+    counts = ", ".join(f"{len(edges[edge])} {edge}" for edge in sorted(edges))
+    return True, (f"all {len(pins)} signal pins on the edges and in the order of {reference} ({counts}), "
+                  f"outline {size[0]} by {size[1]} um against its {reference_size[0]} by {reference_size[1]} um")
+
+
 ORDER = ["outline", "pins", "supply", "names_slow", "names_fast", "arcs_slow", "arcs_fast", "sdc_read_slow",
          "sdc_read_fast", "timing_slow", "timing_fast", "corners", "sdc"]
 
@@ -481,6 +547,8 @@ def main():
     first.add_argument("--outline", default="", help="expected outline 'W H' in um, in place of frozen_outline")
     first.add_argument("--period", type=float, default=0.0, help="expected clk period of the functional SDC, in ps")
     first.add_argument("--reference", default="", help="views whose LEF outline and pins these must equal")
+    first.add_argument("--pin-order", action="store_true",
+                       help="compare the reference's pins by name, direction, layer, edge and order alone")
     last = commands.add_parser("report")
     last.add_argument("--views", required=True)
     last.add_argument("--out", required=True)

@@ -15,6 +15,8 @@ VIEW_CHECK_OUTLINE ?=
 # its own must equal
 VIEW_CHECK_PERIOD ?=
 VIEW_CHECK_REFERENCE ?=
+# 1 for a derivative on another outline: its pins against the reference's by name, edge and order alone
+VIEW_CHECK_PIN_ORDER ?=
 # how far a path through a port may time apart at the top and in the block
 VIEW_CHECK_TOLERANCE_PS ?= 3
 # the database beside the views, from which the self-test writes a view with both corners loaded
@@ -25,7 +27,7 @@ view_need = test -f $(1) || { echo "FAIL $(1) not found"; exit 1; }
 view_prepare = python3 checks/view_check.py prepare --views $(1) --out $(2) --settings flow/phmm_engine/setup.tcl \
   --closing flow/phmm_engine/setup_closing.tcl --signoff $(CONFIG) \
   --platform $(FLOW_HOME)/platforms/asap7 $(if $(VIEW_CHECK_OUTLINE),--outline "$(VIEW_CHECK_OUTLINE)") \
-  $(if $(VIEW_CHECK_PERIOD),--period $(VIEW_CHECK_PERIOD)) $(if $(VIEW_CHECK_REFERENCE),--reference $(VIEW_CHECK_REFERENCE)) \
+  $(if $(VIEW_CHECK_PERIOD),--period $(VIEW_CHECK_PERIOD)) $(if $(VIEW_CHECK_REFERENCE),--reference $(VIEW_CHECK_REFERENCE)) $(if $(VIEW_CHECK_PIN_ORDER),--pin-order) \
   > $(2)/prepare.log 2>&1 || { cat $(2)/prepare.log; echo "view check FAILED: prepare" | tee $(2)/views.rpt; exit 1; }
 
 # one session of the timer: views $(1), report folder $(2), session block or top $(3), corner $(4)
@@ -59,20 +61,21 @@ view-check:
 # widened, a pin taken out of the LEF and one out of the FF view, the SS view in place of the FF
 # one, a functional SDC that sources a file and no shift SDC, and an FF view that the flow's own
 # writer made with both corners loaded (only where the database is beside the views)
-# a grade's comparison must fail against reference views with one pin moved by a track, and on a period
-# 1 ps off its SDC's
+# a grade's comparison must fail against reference views with one pin moved by three tracks, and on a
+# period 1 ps off its SDC's; a derivative's comparison by edge and order must fail on it too, since the
+# move takes clk past rst_n on the north edge
 view-reference-selftest:
 	@$(call view_need,$(VIEWS_DIR)/phmm_engine.lef)
 	@test -n "$(VIEW_CHECK_PERIOD)" || { echo "FAIL VIEW_CHECK_PERIOD is not set"; exit 1; }
 	@rm -rf $(VIEW_SELFTEST_DIR)/reference && mkdir -p $(VIEW_SELFTEST_DIR)/reference/moved
-	@awk '/^  PIN clk$$/ { pin = 1 } pin && /RECT/ && !done { $$2 = sprintf("%.3f", $$2 - 0.144); $$4 = sprintf("%.3f", $$4 - 0.144); \
+	@awk '/^  PIN clk$$/ { pin = 1 } pin && /^ *RECT / && !done { $$2 = sprintf("%.3f", $$2 - 0.144); $$4 = sprintf("%.3f", $$4 - 0.144); \
 	  done = 1; $$0 = "        " $$0 } { print }' $(VIEWS_DIR)/phmm_engine.lef > $(VIEW_SELFTEST_DIR)/reference/moved/phmm_engine.lef
 	@! cmp -s $(VIEWS_DIR)/phmm_engine.lef $(VIEW_SELFTEST_DIR)/reference/moved/phmm_engine.lef \
 	  || { echo "FAIL the moved pin was not written"; exit 1; }
 	@$(MAKE) --no-print-directory view-prepare-only VIEW_CHECK_DIR=$(VIEW_SELFTEST_DIR)/reference/check \
 	  VIEW_CHECK_REFERENCE=$(VIEW_SELFTEST_DIR)/reference/moved \
 	  VIEW_CHECK_PERIOD=$$(awk "BEGIN { print $(VIEW_CHECK_PERIOD) + 1 }")
-	@$(call expect,^FAIL reference_lef: .*changed (clk),$(VIEW_SELFTEST_DIR)/reference/check/reference.items,the moved pin went unseen)
+	@$(call expect,^FAIL reference_lef: $(if $(VIEW_CHECK_PIN_ORDER),.*pin order differs on 1 edges,.*changed (clk)),$(VIEW_SELFTEST_DIR)/reference/check/reference.items,the moved pin went unseen)
 	@$(call expect,^FAIL period: ,$(VIEW_SELFTEST_DIR)/reference/check/reference.items,the wrong period went unseen)
 	@echo "view reference selftest: pass"
 

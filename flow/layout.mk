@@ -182,8 +182,10 @@ $(VIEWS_DIR)/phmm_engine.v: $(FINAL_NETLIST)
 	cp $< $@
 
 # floorplan and scan targets of the placed design
+# a release's own settings files, read after setup.tcl in this order
+FLOORPLAN_SETTINGS ?=
 FLOORPLAN_CHECK = python3 checks/check_floorplan.py --settings $(LAYOUT_SCRIPTS)/setup.tcl \
-  --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+  $(addprefix --settings ,$(FLOORPLAN_SETTINGS)) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 
 floorplan-check: $(PLACED_DEF) $(FLOORPLAN_DEF)
 	@mkdir -p $(LAYOUT_DIR)/reports

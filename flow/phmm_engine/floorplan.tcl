@@ -106,9 +106,13 @@ if {$turn_east - $interface_width < $turn_min_width} {
 }
 check_macros
 
-# soft blockages over the channels' mouths
+# soft blockages over the channels' mouths, but for a channel that the array
+# shares, whose mouth the array's region fills
 foreach channel $channels {
   lassign $channel pair west east top
+  if {$pair in $array_channels} {
+    continue
+  }
   create_blockage -soft -region [list $west [expr {$top - $mouth_depth}] $east $south_band_top]
 }
 
@@ -128,14 +132,15 @@ if {$pe_count == 0} {
 
 # synthesis keeps the names of registers only, so a gate joins the element
 # whose registers alone it feeds; the walk back from each element's pins stops
-# at registers, clock gates, macros and ports
-set owners [dict create]
-dict for {index insts} $pe_insts {
+# at registers, clock gates, macros and ports, and at any gate that the
+# command prefix skip accepts
+proc fan_in_gates {insts {skip {}}} {
   set pending {}
   foreach inst $insts {
     lappend pending {*}[$inst getITerms]
   }
   set seen [dict create]
+  set gates {}
   for {set i 0} {$i < [llength $pending]} {incr i} {
     set iterm [lindex $pending $i]
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
@@ -155,9 +160,20 @@ dict for {index insts} $pe_insts {
         continue
       }
       dict set seen $name 1
-      dict lappend owners $name $index
+      if {[llength $skip] && [{*}$skip $gate]} {
+        continue
+      }
+      lappend gates $gate
       lappend pending {*}[$gate getITerms]
     }
+  }
+  return $gates
+}
+
+set owners [dict create]
+dict for {index insts} $pe_insts {
+  foreach gate [fan_in_gates $insts] {
+    dict lappend owners [$gate getName] $index
   }
 }
 set shared 0
@@ -169,6 +185,46 @@ dict for {name indices} $owners {
   }
 }
 
+# units that take PE N-1's results in the same cycle join its group: their
+# instances and the gates that feed them alone, found by the same walk back,
+# which also stops at the PEs' own gates and at gates that feed them
+proc owned_elsewhere {gate} {
+  if {[dict exists $::owners [$gate getName]]} {
+    return 1
+  }
+  foreach output [$gate getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal] && [dict exists $::owners [[$load getInst] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set end_unit_cells 0
+if {[llength $array_end_units] > 0} {
+  set last [expr {$pe_count - 1}]
+  set unit_insts {}
+  foreach inst [[block] getInsts] {
+    foreach unit $array_end_units {
+      if {[string match "$unit.*" [$inst getName]] && ![is_macro $inst]} {
+        lappend unit_insts $inst
+        break
+      }
+    }
+  }
+  if {[llength $unit_insts] == 0} {
+    flow_error "array_end_units $array_end_units names no instance"
+  }
+  set unit_cells [concat $unit_insts [fan_in_gates $unit_insts owned_elsewhere]]
+  dict lappend pe_insts $last {*}$unit_cells
+  set end_unit_cells [llength $unit_cells]
+}
+
 # the path of the U through the array's area
 set middle [snap [expr {($south_band_top + $die_height) / 2}] $row_height]
 set turn_middle [expr {($interface_width + $turn_east) / 2}]
@@ -178,16 +234,79 @@ set segments [list \
   [list $interface_width 0 $turn_middle $south_band_top south] \
   [list $turn_middle 0 $turn_east $south_band_top north] \
   [list $turn_east $south_band_top $die_width $middle east]]
+
+# an array that shares channels of the south band takes the rows of each
+# such channel above array_channel_floor, between the halos, and leaves the
+# rows below to the pair's own cells beside its macros' pins. The lower row
+# runs east across each shared channel as one tall piece, and the chain ends
+# down the easternmost shared channel, so that PE N-1 sits beside the boundary
+# banks' pins. The lower row stops at that channel, and the upper row starts
+# with the full height of the band east of it, so that PE 0 keeps the corner
+# where the clock enters.
+if {[llength $array_channels] > 0} {
+  set shared_channels {}
+  foreach channel $channels {
+    lassign $channel pair west east top
+    if {$pair in $array_channels} {
+      lappend shared_channels [list [expr {$west + $macro_halo}] [expr {$east - $macro_halo}]]
+    }
+  }
+  if {[llength $shared_channels] != [llength $array_channels]} {
+    flow_error "array_channels names $array_channels, but the pairs are [lmap c $channels {lindex $c 0}]"
+  }
+  set shared_channels [lsort -real -index 0 $shared_channels]
+  lassign [lindex $shared_channels end] last_west last_east
+  set floor [snap $array_channel_floor $row_height up]
+  # a street of array_street_rows rows between the upper and lower rows, from
+  # the turn to the last shared channel, is left outside the fences for the
+  # clock tree's buffers, which may not stand inside a fence; a soft blockage
+  # keeps other cells out of it until the tree is built
+  set street_low $middle
+  set street_high $middle
+  if {$array_street_rows > 0} {
+    set street_low [expr {$middle - $row_height * ($array_street_rows / 2)}]
+    set street_high [expr {$street_low + $row_height * $array_street_rows}]
+    create_blockage -soft -region [list $turn_east $street_low $last_east $street_high]
+  }
+  set segments [list \
+    [list $last_east $south_band_top $die_width $die_height west] \
+    [list 0 $street_high $last_east $die_height west] \
+    [list 0 $south_band_top $turn_east $street_high south] \
+    [list $interface_width 0 $turn_middle $south_band_top south] \
+    [list $turn_middle 0 $turn_east $south_band_top north]]
+  set x $turn_east
+  foreach channel [lrange $shared_channels 0 end-1] {
+    lassign $channel west east
+    lappend segments [list $x $south_band_top $west $street_low east] [list $west $floor $east $street_low east]
+    set x $east
+  }
+  lappend segments [list $x $south_band_top $last_east $street_low east] \
+    [list $last_west $floor $last_east $south_band_top south]
+}
 set array_area 0.0
 foreach segment $segments {
   lassign $segment x1 y1 x2 y2
   set array_area [expr {$array_area + ($x2 - $x1) * ($y2 - $y1)}]
 }
 
-# equal shares of the array's area along the U
+# equal shares of the array's area along the U, or shares in proportion to
+# each group's cells where units join PE N-1's group
 set share [expr {$array_area / $pe_count}]
+set shares [lrepeat $pe_count $share]
+if {[llength $array_end_units] > 0} {
+  set group_areas {}
+  for {set index 0} {$index < $pe_count} {incr index} {
+    set area 0.0
+    foreach inst [dict get $pe_insts $index] {
+      set area [expr {$area + [master_area [$inst getMaster]]}]
+    }
+    lappend group_areas $area
+  }
+  set total [tcl::mathop::+ {*}$group_areas]
+  set shares [lmap area $group_areas {expr {$array_area * $area / $total}}]
+}
 set pe 0
-set need $share
+set need [lindex $shares 0]
 set boxes [dict create]
 foreach segment $segments {
   lassign $segment x1 y1 x2 y2 direction
@@ -214,7 +333,7 @@ foreach segment $segments {
     set need [expr {$need - $step * $across}]
     if {$need < 1e-3} {
       incr pe
-      set need $share
+      set need [lindex $shares $pe]
     }
   }
 }
@@ -263,6 +382,10 @@ if {$pin_placement eq ""} {
   }
 }
 
+set end_unit_lines {}
+if {[llength $array_end_units] > 0} {
+  lappend end_unit_lines "cells of [join $array_end_units {, }] in PE [expr {$pe_count - 1}]'s group: $end_unit_cells; shares by cell area"
+}
 set utilization [expr {100 * ($cell_area + $macro_area) / ($die_width * $die_height)}]
 write_report 1_floorplan.rpt [join [list \
   [format "die %.3f x %.3f um, %.4f:1" $die_width $die_height [expr {$die_width / $die_height}]] \
@@ -273,6 +396,6 @@ write_report 1_floorplan.rpt [join [list \
   "processing elements $pe_count, [format %.0f $share] um2 each" \
   [format "array cells %.1f um2 over %.1f um2, density %.1f %%, gates fed by several elements %d" \
     $pe_cell_area $array_area [expr {100 * $pe_cell_area / $array_area}] $shared] \
-  {*}$region_lines] \n]
+  {*}$end_unit_lines {*}$region_lines] \n]
 
 save_stage 1_floorplan

@@ -41,12 +41,38 @@ set site asap7sc7p5t
 set target_utilization 0.54
 set utilization_tolerance 0.01
 set array_density_margin 0.06
+# a derivative may hold its utilization to at least the target instead, and
+# its densities by region to limits (the floorplan check, checks/check_floorplan.py):
+# the array's synthesized cells times array_growth at the floorplan, and the
+# cells of each region of the rows on a placed DEF times its growth to the
+# routed layout (a routed DEF as it is). The growths are release 1.4's,
+# measured on its rebuild at run R10's commit (runs/x1_compact_trials.rst):
+# the array 4,931 to 5,597 um2 from synthesis to routing and 1.03 from
+# placement to routing. Outside the array release 1.4 grew by 1.02 to 1.12
+# from placement to routing, by hold buffers added alike to light and dense
+# regions (its densest, beside the cost table, grew least), so those regions
+# are held as read on the placed DEF, and again on the routed one. Regions
+# of rows under region_least_area (um2), slivers between halos, are listed
+# only.
+set utilization_at_least 0
+set array_density_limit {}
+set array_growth 1.135
+set region_density_limit {}
+set array_placed_growth 1.03
+set region_placed_growth 1.0
+set region_least_area 100
+# a table of place_pin commands whose order along each edge the pins keep
+set pin_order_reference {}
 set aspect_ratio 1.6
 set aspect_tolerance 0.001
 set core_margin_y 0.27
 
-# outline frozen with the rtl: exactly 1.6:1, 480 sites by 60 rows, 53.3% of
-# its first synthesis (6,230.3 um2 of cells and 8,086.0 um2 of macros)
+# outline frozen with the rtl: exactly 1.6:1, 53.3% of its first synthesis
+# (6,230.3 um2 of cells and 8,086.0 um2 of macros). In the kit's units it is
+# 3,840 sites of 0.054 um by 480 row pitches of 0.27 um, of which 478 hold
+# rows, one pitch being left at the south and north edges (core_margin_y);
+# the 480 by 60 of earlier notes counted the outline grid's 0.432 and 2.16 um
+# steps, not sites and rows
 set frozen_outline {207.36 129.6}
 
 # outline and macro corners on whole sites and M5 tracks (0.432 um) and on
@@ -65,6 +91,17 @@ set interface_width 10.0
 set turn_min_width 6.0
 set mouth_depth 6.0
 set south_band_margin 2.0
+# the array may share the channels of these macro pairs (bank_1, bank_0,
+# input) above array_channel_floor (um); the released arrangement shares none
+set array_channels {}
+set array_channel_floor 0.0
+# units that take PE N-1's results in the same cycle and join its group, whose
+# share of the array then follows the cells of each group; none in the
+# released arrangement, where every PE has an equal share
+set array_end_units {}
+# where the array shares channels, rows left outside the fences between its
+# upper and lower rows for the clock tree's buffers
+set array_street_rows 0
 
 # the pin rd_out[0] lies 0.048 um above a macro's lower edge, where the router
 # can't reach it beside the obstruction of an abutted macro, so stacked macros

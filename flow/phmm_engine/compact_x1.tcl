@@ -1,0 +1,6 @@
+# trial X1 of release 1.5 (runs/x1_compact_trials.rst): the array shares the
+# boundary banks' channels, with the score accumulator left outside the array
+source [file join [file dirname [info script]] compact.tcl]
+
+set array_end_units {}
+set array_street_rows 0
