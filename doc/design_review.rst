@@ -10,7 +10,9 @@ grade) and its locked limits, against the requirements and the landed design, be
 the revision in CONFIG[15:8]), given the requirements, the specification and the change, before its RTL
 was written, and M1 to M5 from the review of the plan of its metal-only ECO. P1 to P5 come from the review
 of the plan of release 1.4 (the 800 MHz engine laid out afresh for the logic's power) against the
-requirements, the landed records and the sign-off command's notes. The specification carries every fix, the 1.1 ones in the ECO's patch and the 1.3 ones in ``eco/eco2``. Bench runs are named by their plusarg, and faults by their name in the sign-off configuration.
+requirements, the landed records and the sign-off command's notes. W1 to W4 come from the review of the plan
+of release 1.5 (release 1.4's engine on a compact 1.6:1 outline at a starting utilization of at least 60%)
+against the requirements, the landed floorplan scripts and records, and the SRAM views. The specification carries every fix, the 1.1 ones in the ECO's patch and the 1.3 ones in ``eco/eco2``. Bench runs are named by their plusarg, and faults by their name in the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -363,3 +365,44 @@ requirements, the landed records and the sign-off command's notes. The specifica
        The README and records give each release's own verdict, 1.3 OPEN
      - run F3 (the faults check of release 1.3 alone) and the verdicts of the clean-checkout run of
        ``make signoff``
+   * - W1
+     - On the compact outline the released arrangement leaves the array region about 7,670 um2: the PEs'
+       cells take 64% of it at the floorplan and about 73% routed, before the array's share of tree, hold
+       buffers and spares, while the three channels carry about 450 um2 of their 4,173 um2 of rows;
+       narrower channels give 71% at 16 um and 14 um failed the tap rule
+     - high
+     - The array shares the boundary banks' channels above 20 um (PE N-1 at the end of the chain beside
+       the banks' pins), with a density budget per region from release 1.4's routed areas; the score
+       accumulator joins PE N-1's group, and a street of four rows between the array's rows is left
+       outside the fences for the clock tree's buffers. A miss after three arrangements would stand in
+       ``signoff/pending``
+     - trials X0 to X3 in ``runs/x1_compact_trials.rst`` (density by region on each placed DEF,
+       global-route overflow and congestion, worst paths, delete-loop and hop slacks, clock insertion);
+       the routed layout's DRC and timing in the clean-checkout run R11
+   * - W2
+     - The floorplan check limits the array to the target utilization plus its margin, 66% at 60%, so the
+       unchanged arrangement (64% at the floorplan, 73% routed) would pass it
+     - medium
+     - For release 1.5 the check holds the array's synthesized cells times release 1.4's growth to routing
+       (1.135) to 62%, every region of the rows on the placed DEF (the array times 1.03) and on the routed
+       DEF to 65%, and the utilization to at least 60%
+     - ``make compact-floorplan-check-test``: the check rejects release 1.0's arrangement on the compact
+       outline (trial X0) for both densities, and a placed DEF with two scan pins exchanged for its pin
+       order; in CI and in R11
+   * - W3
+     - The released pin table holds absolute coordinates: ``clk``, ``rst_n`` and ``axil_clk_phase`` would
+       lie outside the compact die and ``scan_in[5..7]`` and ``scan_en`` under the read-buffer column
+     - medium
+     - ``flow/lib/pin_refit.py`` writes ``flow/phmm_engine/pins_compact.tcl`` from release 1.0's table:
+       the west pins keep their heights, the northeast pins keep their distance from the east edge, and
+       the south pins keep their order within 0.78 to 22.0 um, west of the read-buffer column's halo
+     - the frozen check with ``ports`` and ``pin_order`` in R11, the floorplan check's pin sides and pin
+       order, and the view check of release 1.5's LEF against release 1.1's by name, edge and order
+   * - W4
+     - The specification's "480 sites by 60 rows" counts 0.432 and 2.16 um grid steps; release 1.0 has
+       3,840 sites of 0.054 um and 478 rows of 0.27 um, and "480 rows" would be wrong as well
+     - low
+     - The specification and the setup script give release 1.0's outline as 3,840 sites by 480 row
+       pitches, 478 of them rows, and release 1.5's as 3,584 sites by 448 row pitches, 446 of them rows
+     - the specification's outline sections against the rows of the placed DEFs (478 in release 1.0's,
+       446 in release 1.5's), counted in ``runs/x1_compact_trials.rst``
