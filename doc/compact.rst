@@ -66,7 +66,7 @@ would lie outside the die and four south pins under the read buffers' column), s
 ``flow/lib/pin_refit.py`` writes the compact table ``flow/phmm_engine/pins_compact.tcl`` from release 1.0's
 (``make compact-pins``):
 
-- the 272 west pins keep their heights (all below 87 um, in release 1.0's order from south to north);
+- the 272 west pins keep their heights (0.78 to 87.18 um, in release 1.0's order from south to north);
 - the three northeast pins keep their distance from the east edge and move to the new north edge:
   ``axil_clk_phase`` at x 181.548, ``rst_n`` at 181.644 and ``clk`` at 181.74 um, at y 120.918 um;
 - the 17 south pins keep their order, spread in proportion over 0.78 to 22.0 um on M5 tracks, at least two
@@ -87,7 +87,7 @@ band leaves 10 um for the interface strip and 13.06 um for the array's turn west
 north band falls from 42.4 um to 33.75 um.
 
 On that outline release 1.0's arrangement leaves the array 7,670 um2: its cells take 63.8% at the
-floorplan and 72.1% placed (trial X0), while the channels stay at 23 to 43% (review finding W1). The array
+floorplan and 72.1% placed (trial X0), while the channels stay at 26 to 43% (review finding W1). The array
 therefore shares the channels of the two boundary banks, whose pins PE 0 reads and PE N-1 writes:
 
 - The upper row starts with the full height of the north band east of bank 1's channel (PE 0, beside the
@@ -117,7 +117,8 @@ run R10's commit: the array's cells grow from 4,931 um2 synthesized to 5,597 um2
 from placement to routing by 1.03; the rest of the logic, the wrappers, the tree and the hold and repair
 buffers outside the PEs take about 1,930 um2 routed with their taps. With the accumulator the array's
 groups hold 5,021.5 um2 at the floorplan over 9,649 um2 of regions (52.0%, 59.1% routed at 1.135), which
-leaves about 3,500 um2 of rows outside the array for about 1,800 um2 of cells. The floorplan check
+leaves about 3,500 um2 of rows outside the array, which hold about 1,660 um2 of cells once routed (trial
+X3). The floorplan check
 (``checks/check_floorplan.py``) holds release 1.5 to:
 
 - a utilization of at least 60% at the floorplan;
@@ -131,5 +132,5 @@ leaves about 3,500 um2 of rows outside the array for about 1,800 um2 of cells. T
   routing layers and the scan chains, as for every release.
 
 ``make compact-floorplan-check-test`` shows the check reject release 1.0's arrangement on the compact
-outline (trial X0: 72.4% at the floorplan and 74.3% placed for the array) and a placed DEF with two scan
-pins exchanged.
+outline (trial X0: the array's cells take 63.8% of its fences at the floorplan, 72.4% once grown by
+1.135, and 72.1% placed) and a placed DEF with two scan pins exchanged.

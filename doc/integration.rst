@@ -387,3 +387,73 @@ with a TIELOx1 each, on the same grid and in the same units; section "Spare cell
 kit amid PE 8, which the grid left without one in this placement: 80 kits, 560 gates, every PE and unit
 holding some and no functional cell more than 17.6 um from one (run R10). They serve metal-only changes of
 the 800 MHz engine that start from this layout.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's engine on a compact outline, for chip tops that want the engine smaller
+(``doc/compact.rst``). It is a derivative, not a drop-in: the outline and the places of the pins differ, so
+the chip top's tile pitch and pin access change. ``make compact-layout`` writes its views to
+``build/compact/views/`` in the form and under the names of release 1.0's.
+
+Identical to release 1.4:
+
+- the function: release 1.1's RTL (the copy that ``make eco-source`` writes) and its synthesis, proved
+  equal to that RTL, with its register map, cycle behaviour and bench,
+- the module name, the 292 ports, each pin's side, layer and size, and the order of the pins along each
+  edge (frozen against release 1.0's final DEF; the view check compares the LEF's pins with release 1.1's
+  by name, direction, layer, edge and order),
+- the constraints of both modes, byte for byte, with their port budgets, derates and uncertainties,
+- the SRAMs, their orientation and their order from west to east, the power grid's rules, release 1.4's
+  clock-tree, repair and recovery settings, and release 1.2's spare-kit rule,
+- eight scan chains with the shift constraints.
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5 (run R11)
+     - Release 1.4 (run R10)
+   * - Outline
+     - 193.536 by 120.96 um, 23,410.1 um2 (3,584 sites by 448 row pitches, 446 rows), 61.2% of the frozen
+       RTL's first synthesis
+     - 207.36 by 129.6 um, 26,873.9 um2 (3,840 sites by 480 row pitches, 478 rows), 53.3%
+   * - Northeast pins (x, y of the pin's centre, um)
+     - ``axil_clk_phase`` 181.548, ``rst_n`` 181.644, ``clk`` 181.74, at y 120.918
+     - 195.372, 195.468 and 195.564, at y 129.558
+   * - South pins (x, um)
+     - ``scan_in[0..4]`` 0.78 to 1.164, ``scan_out[0..7]`` 8.124 to 12.348, ``scan_in[5..7]`` 20.988 to
+       21.18, ``scan_en`` 21.996, at y 0.042
+     - 0.78 to 1.164, 13.068 to 20.172, 34.572 to 34.764 and 36.3
+   * - West pins
+     - the same 272 places as release 1.4's (y 0.78 to 87.18 um, x 0.042)
+     - -
+   * - SRAM places (x of each column, um)
+     - read buffers 25.056, cost table and haplotype 61.776, bank 0 82.512 and 119.232, bank 1 139.968
+       and 176.688, all from y 0 as released
+     - 38.88, 75.6, 96.336 and 133.056, 153.792 and 190.512
+   * - Array
+     - the north band's two rows, the turn and the boundary banks' channels above 20 um, with the score
+       accumulator in PE 15's fence
+     - the north band's two rows and the turn
+   * - Cells
+     - 49,970 placed, with 455 spare gates and 65 tie cells in 65 kits, 7,490.0 um2
+     - 50,627 placed, with 560 spare gates in 80 kits, 7,504.9 um2
+   * - Clock tree
+     - insertion 236.8 to 297.2 ps at SS, skew 53.7 ps in sign-off, clock-pin slew 46.8 ps at TT
+     - 276.3 to 346.5 ps, 63.1 ps, 53.6 ps
+   * - Setup at SS, hold at FF
+     - +45.4 ps; +5.4 ps
+     - +48.4 ps; +7.9 ps
+   * - Power on the workload (logic)
+     - 52.813 mW (15.330 mW)
+     - 52.927 mW (15.442 mW)
+
+The scan chains are stitched by location over the new placement, so their order is new
+(``build/compact/checks/scan`` writes it with the scan shift check), and the spare kits stand on the grid of
+the smaller rows: 65 kits, every PE and unit holding some (the spare-cell check in run R11). As for every
+release, the 5% derate belongs at the top for the clock-to-output arcs (section "Views" above). The
+netlist, GDS, SPEF and timing models are new files under the names of release 1.0's and must not be mixed
+with another release's.

@@ -55,6 +55,13 @@ F3    4da7b8a   1.3 faults, f7 added    faults, 7 of 7      -         -        -
 R10   87d3f93   1.0 to 1.4, clean       1.4 PASS, 1.3 OPEN  +48.4     0        +7.9       0         0      7,505      50,627
 R10b  15b734d   R10's build, classes    path classes        +45.9     -        +7.9       -         -      -          -
 RL5   87d3f93   R10's build, 1.4        release, PASS       +48.4     0        +7.9       0         0      7,505      50,627
+X0    633491b   1.5, 1.0's arrangement  routed, flow        +43.0     0        +6.7       0         -      -          50,148
+X1    633491b   1.5, banks' channels    routed, flow        +18.9     0        +1.0       0         -      -          52,576
+X2    633491b   1.5, accumulator in 15  routed, flow        +32.0     0        +1.4       0         -      -          51,727
+X3    633491b   1.5, street for tree    routed, flow        +44.3     0        +5.9       0         -      -          49,970
+R11   cb40198   1.0 to 1.5, clean       1.5 PASS, own miss  +45.4     0        +5.4       0         0      7,490      49,970
+RL6   cb40198   R11's build, 1.4        release, PASS       +48.4     0        +7.9       0         0      7,505      50,627
+RL7   cb40198   R11's build, 1.5        release, PASS       +45.4     0        +5.4       0         0      7,490      49,970
 ====  ========  ======================  ==================  ========  =======  =========  ========  =====  =========  ======
 
 S1 and P1 ran on RTL that had not landed yet, so they name no commit; S1's row gives its N = 16 figures.
@@ -92,6 +99,11 @@ slew, and L5 failed only on the record, which it was not asked to write. F3 ran 
 release 1.3, on R9's build, with f7 added. R10's figures in this row are release 1.4's; those of releases
 1.0 to 1.3 came out equal to R8's and R9's. R10b ran only the path classes of release 1.4 on R10's build,
 with the flow's extracted parasitics, and RL5 was R10's last step.
+From X0 on, the rows are those of release 1.5, the 800 MHz engine on the compact outline. X0 to X3 are the
+trial floorplans, built in the working tree from the settings files that 633491b commits and taken to the
+final stage; they give the flow's WNS and hold (the worst at FF over both modes) after routing and their
+placed cells. R11's figures in this row are release 1.5's, whose own checks failed on the correlation
+alone; those of releases 1.0 to 1.4 came out equal to R10's. RL6 and RL7 were R11's last steps.
 
 Records
 -------
@@ -128,7 +140,11 @@ Records
   L5; the tables by cell purpose in ``l1_power/``.
 - Sign-off of release 1.4 (``r10_signoff.rst``): F3, R10, R10b and the release run RL5.
 
+- The trial floorplans of release 1.5 (``x1_compact_trials.rst``): X0 to X3, with release 1.4's densities
+  by region.
+- Sign-off of release 1.5 (``r11_signoff.rst``): R11, the release runs RL6 and RL7, and CI.
+
 ``signoff.csv`` holds the main figures of releases 1.0 and 1.1 from R6, of the grade from R8, of
-release 1.3 from R9 and of release 1.4 from R10, written
+release 1.3 from R9, of release 1.4 from R10 and of release 1.5 from R11, written
 by the sign-off command's ``--record`` (those of release 1.0 equal R4's). Later runs are held to them
 within 2%.

@@ -8,8 +8,9 @@ reference model in `model/`. Pairs and cost tables arrive on a 128-bit AXI4-Stre
 core clock. It is a flat hard macro of 207.36 by 129.6 um in ASAP7 with eight SRAMs, for a chip top that
 arrays 32 copies. Release 1.2 adds a grade of the same block for a 937.5 MHz core clock, on the same
 outline and pins (section "Release 1.2"), release 1.3 changes that grade's register file in metal
-alone (section "Release 1.3"), and release 1.4 lays the 800 MHz engine out afresh for the logic's power,
-as a drop-in for release 1.1 (section "Release 1.4").
+alone (section "Release 1.3"), release 1.4 lays the 800 MHz engine out afresh for the logic's power,
+as a drop-in for release 1.1 (section "Release 1.4"), and release 1.5 puts that engine on a compact
+outline of 193.536 by 120.96 um for chip tops that want it smaller (section "Release 1.5").
 
 ![Floorplan of phmm_engine](doc/images/phmm_engine_overview.png)
 
@@ -385,6 +386,85 @@ Open or thin in release 1.4:
 - Everything open for release 1.0 stays: SRAM figures are estimates, DRC samples windows as the command
   draws them, LVS traces metal only, and the timing models' clock-to-output arcs lack the 5% derate.
 
+## Release 1.5
+
+Release 1.5 puts release 1.4's 800 MHz engine on a compact outline for chip tops that want it smaller: the
+same RTL (release 1.1's copy, proved equal to the netlist), ports, pin sides, pin order, clocks,
+constraints and targets, on 193.536 by 120.96 um instead of 207.36 by 129.6 um. That is 23,410.1 um2,
+12.9% less per engine and 110,840 um2 less over the accelerator's 32, at 61.2% starting utilization of the
+frozen RTL's first synthesis (the locked goal asks for at least 60%). The outline and the places of the
+pins differ, so release 1.5 is a derivative for a new tile pitch, not a drop-in. Its plan was reviewed
+before it was filed (rows W1 to W4 of `doc/design_review.rst`), and releases 1.0 to 1.4 are unchanged:
+their final DEFs and GDS rebuild byte for byte, release 1.4's equal to run R10's own.
+
+![Routed layout of release 1.5](doc/images/phmm_engine_compact_routed.png)
+
+On the smaller outline the macros keep release 1.0's places from the east edge, and release 1.0's
+arrangement would leave the array 72% of its fences once placed (trial X0 in
+`runs/x1_compact_trials.rst`). The array therefore shares the boundary banks' channels above 20 um, with
+the chain ending beside the banks' pins, the score accumulator in PE 15's fence, and a street of four rows
+between the array's rows for the clock tree's buffers (trials X1 to X3). `doc/compact.rst` derives the
+outline, the pin table (`flow/lib/pin_refit.py` from release 1.0's) and the density budget, and the
+floorplan check holds release 1.5 to it. The floorplan is
+[doc/images/phmm_engine_compact_overview.png](doc/images/phmm_engine_compact_overview.png).
+
+Run R11 (`make signoff RUN_NAME=R11 SIGNOFF_FLAGS=--record THREADS=8` on a clean clone of cb40198,
+`runs/r11_signoff.rst`) built all six configurations from committed files, signed off releases 1.0, 1.1,
+1.2 and 1.4 again with their figures unchanged (`SIGNOFF PASS`, 29, 30, 29 and 29 checks), gave release
+1.3 `SIGNOFF OPEN` on its one `tool:` row as before, and ended `SIGNOFF PASS phmm_engine_compact: 29 passed`
+for release 1.5. Every own check passed on the first five layouts and every one but the correlation of the
+flow with sign-off on release 1.5's, which misses its 5 ps tolerance on two of 30 endpoints (6.9 and
+6.6 ps, the flow reading less slack than sign-off), because the router's timer adds a delay where several
+inputs of a gate switch together, which the sign-off timer does not. That miss stands in `signoff/pending`,
+and `make signoff` counts its step as failed. The release runs RL6 of release 1.4 and RL7 of release 1.5
+(`signoff run signoff/phmm_engine_lp.toml --release` and `signoff run signoff/phmm_engine_compact.toml
+--release`) closed R11: `SIGNOFF PASS phmm_engine_lp: 30
+passed` and `SIGNOFF PASS phmm_engine_compact: 30 passed`, the record check passing against R11's figures.
+R11 took 131 minutes and exited 2 on the one failed step. Release 1.5 is signed off by the sign-off
+command; of the project's own checks, the correlation is open.
+
+| Target | Limit | Release 1.5 | Run, commit |
+| --- | --- | --- | --- |
+| Function | release 1.1's RTL | equiv and rtl pass; placed netlist proved equal in CI | R11, cb40198 |
+| Outline | 1.6:1, at most 23,860 um2 (a starting utilization of at least 60%) | 193.536 by 120.96 um, 1.6000:1, 23,410.1 um2, 61.2% of the frozen RTL's first synthesis (61.1% of release 1.1's) | R11, cb40198 |
+| Ports, pin sides, pin order | release 1.0's | equal (frozen check of ports and pin order against release 1.0's final DEF, 0 changes; view check: 292 pins on release 1.1's edges and in its order; floorplan check: release 1.0's order on each edge) | R11, cb40198 |
+| Density by region | the array at most 62% routed from its synthesized cells, every region at most 65% placed and routed | the array 52.0% at the floorplan (59.1% grown by 1.135) and 61.3% routed; the densest other region 63.1% routed | R11, cb40198 |
+| Logic power on the workload (`power_mw - macro_power_mw`) | at most 15.728 mW (release 1.4's bound) | 15.330 mW (power_mw 52.813 mW, of which 37.483 mW the SRAMs) | R11, cb40198 |
+| Cell area | at most 7,793.97 um2 (release 1.1's) | 7,490.0 um2, spare kits included | R11, cb40198 |
+| Core clock, setup at SS with 5% OCV and 38 ps uncertainty | 1.25 ns | +45.4 ps | R11, cb40198 |
+| Hold at FF, 8 ps uncertainty | met in both modes | +5.4 ps functional, +6.1 ps in scan shift; +21.0 ps at SS | R11, cb40198 |
+| Delete loop of every PE | met, no exception | worst setup +44.3 ps at SS (PE 14), worst hold +46.2 ps at FF (PE 5), no exception on any PE path | R11, cb40198 |
+| Clock insertion delay | 350 ps (clk), 420 ps (axil_clk) | 236.8 to 297.2 ps (clk) and 268.7 to 270.8 ps (axil_clk) at SS, 134.8 to 172.4 ps (clk) at FF | R11, cb40198 |
+| Clock skew | 80 ps | 53.7 ps in sign-off, 60.5 ps at SS and 37.5 ps at FF over every sink | R11, cb40198 |
+| Clock-pin slew at TT | 60 ps (the command's ASAP7 bar) | 46.8 ps | R11, cb40198 |
+| Cycle bound | at most 100% | 91.4% on the workload run | R11, cb40198 |
+| Placed cells | about 50,000 | 49,970, of which 455 spare gates and 65 ties | R11, cb40198 |
+| SLVT share | at most 28% | 4.18% (2,090 cells); 67.3% RVT, 28.5% LVT | R11, cb40198 |
+| Static IR drop | 3% a rail | 0.88% on VDD (estimate) | R11, cb40198 |
+| Scan | 8 chains, shift at 100 MHz | 8 chains of 1,162 flops, each shifts its pattern through | R11, cb40198 |
+| Spare cells | release 1.4's rule | 455 gates in 65 kits, every PE and unit holding some, no functional cell more than 22.4 um from one | R11, cb40198 |
+| DRC, LVS | no class of error beyond a stock block's; clean | 0 markers beyond a stock block's; clean (metal traced, SRAMs as black boxes) | R11, cb40198 |
+| Coverage, mutants | 90%; mutants | 100% of lines, 99.8% of branches; 100% of mutants and control mutants | R11, cb40198 |
+| Flow against sign-off | within 5 ps | missed: 6.9 and 6.6 ps on 2 of the 30 endpoints, within 1.3 ps on the rest (`signoff/pending`) | R11, cb40198 |
+
+`make compact-layout` writes the hand-off views to `build/compact/views/` (`doc/integration.rst`, section
+"Release 1.5", with the new outline and pin places). Its per-PE table is `doc/timing_pe_compact.rst`, a
+copy of the one that R11 wrote to `build/compact/layout/reports/timing_pe.rst`.
+
+Open or thin in release 1.5:
+
+- The flow's correlation with sign-off misses its 5 ps tolerance on two endpoints (listed above and in
+  `signoff/pending`). The flow errs on the safe side, and the router has no setting that leaves out its
+  delay for inputs that switch together.
+- Hold at FF is +5.4 ps, on a stream input port's path into the loader's skid buffer, against +7.9 ps in
+  release 1.4.
+- The outline is the largest that the locked goal allows; 55 steps (63.4%) were not tried, since the
+  array already routes at 61% of its fences.
+- The spare kits stand on the grid of the smaller rows: 65 kits instead of release 1.4's 80.
+- The scan chains' order is new, as for release 1.4.
+- Everything open for release 1.0 stays: SRAM figures are estimates, DRC samples windows as the command
+  draws them, LVS traces metal only, and the timing models' clock-to-output arcs lack the 5% derate.
+
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's unit tests, the sign-off command's lock,
@@ -398,11 +478,15 @@ against its RTL, and the floorplan and scan-target check. Release 1.4 is taken a
 release 1.1's synthesis, its flow through placement on its own settings, `signoff run --early` on that
 DEF, the proof of the placed netlist against release 1.1's RTL, and the floorplan and scan-target check
 (its function is release 1.1's, whose lock, design, bench, coverage and mutants checks CI already runs).
-The run ends with a line that counts the steps and took 12.5 minutes on a clean clone of 7fb034a, with an
-empty environment but for `PATH` (12 passed, 0 failed; 16.5 minutes at 87d3f93 while run R10 shared the
-machine; release 1.3's took 14.0 minutes). `.ci/run` calls it. `make signoff` runs outside CI; what CI leaves to it is the grade's and
-release 1.4's layouts after placement, their sign-off, release 1.4's power and release runs and the own
-checks of both, and all of release 1.3 but its lock, design, bench, coverage and mutants checks: its
+Release 1.5 is taken as a level too: its flow through placement on the compact outline, `signoff run
+--early` on that DEF, the proof of the placed netlist against release 1.1's RTL, the floorplan and
+scan-target check with its self-test (release 1.0's arrangement on the compact outline and two exchanged
+scan pins must fail), and the comparison of release 1.4's settings file with the power record's chain.
+The run ends with a line that counts the steps and took 15.6 minutes on a clean clone of cb40198, with an
+empty environment but for `PATH`, while run R11 shared the machine (13 passed, 0 failed; release 1.4's
+took 12.5 minutes at 7fb034a on an idle machine). `.ci/run` calls it. `make signoff` runs outside CI; what CI leaves to it is the grade's and
+releases 1.4's and 1.5's layouts after placement, their sign-off, their release runs, release 1.4's power
+runs and the own checks of all three, and all of release 1.3 but its lock, design, bench, coverage and mutants checks: its
 faults, the patch plan and its proof (which need release 1.2's routed netlist, which CI does not build),
 the ECO's layout, its sign-off and its own checks.
 
@@ -419,7 +503,7 @@ the ECO's layout, its sign-off and its own checks.
 | `make view-check` | the views read back at a top with one instance of the block |
 | `make pe-table` | the per-PE delete-loop table, in `build/layout/reports/timing_pe.rst` (`doc/timing_pe.rst` is R4's copy) |
 | `make correlation` | the flow's slack against a sign-off run's on the worst endpoints |
-| `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the own checks, for release 1.0, the ECO of release 1.1, the 937.5 MHz grade, its metal-only ECO of release 1.3 and release 1.4, then release 1.4's release run |
+| `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the own checks, for release 1.0, the ECO of release 1.1, the 937.5 MHz grade, its metal-only ECO of release 1.3, release 1.4 and release 1.5, then the unit tests and the release runs of releases 1.4 and 1.5; every step runs, and the last line counts those that failed |
 | `make eco-source` | the 1.1 copy of the sources, with the patches of `eco/eco1`, in `build/eco1/src/` |
 | `make eco-bench` | all twelve testbench runs of release 1.1 in the simulator |
 | `make eco-layout` | the ECO of release 1.1 on release 1.0's final database, its views and pictures, into `build/eco1/` |
@@ -446,9 +530,16 @@ the ECO's layout, its sign-off and its own checks.
 | `make lp-release` | the sign-off command's release run of release 1.4 |
 | `make lp-power` | the sign-off command's power check alone on a layout of release 1.4 or its record |
 | `make lp-estimate LP_STAGE=...` | the flow's power estimate of a stage (`LP_CORNER=SS` for the leakage at SS) |
+| `make lp-settings-compare` | release 1.4's settings file against the power record's chain of files |
+| `make compact-place` | release 1.5 through placement into `build/compact/layout/` (`COMPACT_VARIANT=compact_x1` and the like a trial of `runs/x1_compact_trials.rst`, in `build/NAME/`) |
+| `make compact-layout` | release 1.5 to GDS, its views in `build/compact/views/` and its pictures |
+| `make compact-signoff` | the sign-off command and the own checks on release 1.5's layout |
+| `make compact-release` | the sign-off command's release run of release 1.5 |
+| `make compact-floorplan-check-test` | the floorplan check with release 1.5's rules fed release 1.0's arrangement on the compact outline and two exchanged scan pins, which it must reject |
+| `make compact-pins` | the compact pin table written again from release 1.0's |
 
-`make signoff RUN_NAME=R10 SIGNOFF_FLAGS=--record THREADS=8` is the form that made run R10 (R9 for releases
-1.0 to 1.3, R8 for releases 1.0 to 1.2, R6 for releases 1.0 and 1.1, R4 for release 1.0 alone).
+`make signoff RUN_NAME=R11 SIGNOFF_FLAGS=--record THREADS=8` is the form that made run R11 (R10 for releases
+1.0 to 1.4, R9 for releases 1.0 to 1.3, R8 for releases 1.0 to 1.2, R6 for releases 1.0 and 1.1, R4 for release 1.0 alone).
 
 The project needs the machine's `signoff` command (version 1.6 or later), which is its sign-off, and the
 synthesis, simulation, layout and equivalence tools named in `tools/README.rst`, together with OpenROAD,
@@ -458,7 +549,7 @@ Verilator, KLayout, make and Python 3. The ASAP7 platform is read from `$FLOW_HO
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification, interface, design review table, integration notes, the 937.5 MHz grade, per-PE timing reports of 1.0, 1.1, the grade, 1.3 and 1.4 |
+| `doc/` | specification, interface, design review table, integration notes, the 937.5 MHz grade, the compact derivative, per-PE timing reports of 1.0, 1.1, the grade, 1.3, 1.4 and 1.5 |
 | `model/` | bit-exact reference model, vector generator, unit tests |
 | `rtl/` | SystemVerilog, one module per file, and the SRAM models |
 | `tb/` | the top-level testbench, the power-up and scan shift benches |
@@ -466,8 +557,8 @@ Verilator, KLayout, make and Python 3. The ASAP7 platform is read from `$FLOW_HO
 | `constraints/` | SDC of the modes `func` and `shift`, and the grade's `func` SDC |
 | `flow/` | layout scripts and their make rules |
 | `checks/` | the project's own checks |
-| `designs/` | design descriptions of release 1.0, the 1.1 copy, the 937.5 MHz grade, its 1.3 copy and release 1.4 |
-| `signoff/` | sign-off configurations of release 1.0, the 1.1 ECO, the 937.5 MHz grade, its 1.3 ECO and release 1.4, locked limits, open items |
+| `designs/` | design descriptions of release 1.0, the 1.1 copy, the 937.5 MHz grade, its 1.3 copy and releases 1.4 and 1.5 |
+| `signoff/` | sign-off configurations of release 1.0, the 1.1 ECO, the 937.5 MHz grade, its 1.3 ECO and releases 1.4 and 1.5, locked limits, open items |
 | `eco/` | releases 1.1 and 1.3 as patches on the released sources, the faults of each change, and the 1.3 patch plan |
-| `runs/` | run table, run records and the power record of release 1.4 |
+| `runs/` | run table, run records, the power record of release 1.4 and the trial floorplans of release 1.5 |
 | `tools/` | tool commands, synthesis script, equivalence job, versions |
