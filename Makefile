@@ -141,7 +141,7 @@ signoff-checks: $(FINAL_DEF) $(FINAL_NETLIST)
 	exit $$status
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := model function mutants synth place early eq floorplan selftest unit grade lp compact
+CI_STEPS := model function mutants synth place early eq floorplan selftest unit levels
 
 ci:
 	@passed=0; failed=0; \
@@ -203,6 +203,11 @@ ci-selftest: checks-selftest
 
 ci-unit: regfile-saturation regfile-saturation-selftest
 
+# the grade, release 1.4 and release 1.5 as levels, side by side once their netlists are built, each
+# with its layout threads; run one after another they took CI to 20.4 minutes on an idle machine
+ci-levels: $(ECO_NETLIST) $(GRADE_NETLIST)
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target ci-grade ci-lp ci-compact
+
 # the grade through placement on its own floorplan, its constraints on what that placed, the proof of the
 # placed netlist against its RTL, and the floorplan and scan targets
 ci-grade: grade-place
@@ -235,5 +240,6 @@ clean: clean-layout
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BENCH_DIR) build/ci
 
 .PHONY: synth sizing eq bench mutants early signoff signoff-1.0 signoff-units signoff-checks ci clean $(addprefix ci-,$(CI_STEPS)) \
+  ci-grade ci-lp ci-compact \
   ci-function-1.0 ci-function-1.1 ci-function-1.2 ci-function-1.3 ci-mutants-1.0 ci-mutants-1.1 ci-mutants-1.3
 .DELETE_ON_ERROR:

@@ -28,8 +28,8 @@ eco-source: $(ECO_SRC)/.patched
 # the copy is made again whenever the content of its sources or patches changes
 $(ECO_DIR)/source.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ECO_SRC)/.patched: $(ECO_DIR)/source.inputs
 	@test -n "$(ECO_PATCHES)" || { echo "no patches in eco/$(ECO_NAME)"; exit 1; }
@@ -82,8 +82,8 @@ $(ECO_PLAN): $(ECO_NETLIST) $(FINAL_NETLIST) flow/lib/eco_cones.py checks/netlis
 # repair and final stages of release 1.0 run on it unchanged
 $(ECO_LAYOUT_DIR)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ECO_LAYOUT_DIR)/8_route.inputs: $(LAYOUT_DIR)/10_final.odb $(ECO_PLAN) $(LAYOUT_SCRIPTS)/functional_eco.tcl $(LAYOUT_CLOSING)
 

@@ -46,8 +46,8 @@ place-picture: $(PLACED_PICTURE)
 # hashes is rewritten only then, so its date moves only then
 $(LAYOUT_DIR)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(LAYOUT_DIR)/1_floorplan.inputs: $(LAYOUT_NETLIST) $(LAYOUT_SCRIPTS)/floorplan.tcl $(LAYOUT_COMMON)
 $(LAYOUT_DIR)/2_scan_swap.inputs: $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_SCRIPTS)/scan_swap.tcl $(LAYOUT_COMMON)

@@ -482,9 +482,10 @@ Release 1.5 is taken as a level too: its flow through placement on the compact o
 --early` on that DEF, the proof of the placed netlist against release 1.1's RTL, the floorplan and
 scan-target check with its self-test (release 1.0's arrangement on the compact outline and two exchanged
 scan pins must fail), and the comparison of release 1.4's settings file with the power record's chain.
-The run ends with a line that counts the steps and took 15.6 minutes on a clean clone of cb40198, with an
-empty environment but for `PATH`, while run R11 shared the machine (13 passed, 0 failed; release 1.4's
-took 12.5 minutes at 7fb034a on an idle machine). `.ci/run` calls it. `make signoff` runs outside CI; what CI leaves to it is the grade's and
+The three levels (the grade, release 1.4 and release 1.5) run side by side once their netlists are
+built: one after another they took CI to 20.4 minutes on a clean clone of bc63440 on an idle machine (13
+passed, 0 failed), over its aim of 20. The run ends with a line that counts the steps and took CI_TIME
+on a clean clone of CI_COMMIT, with an empty environment but for `PATH`. `.ci/run` calls it. `make signoff` runs outside CI; what CI leaves to it is the grade's and
 releases 1.4's and 1.5's layouts after placement, their sign-off, their release runs, release 1.4's power
 runs and the own checks of all three, and all of release 1.3 but its lock, design, bench, coverage and mutants checks: its
 faults, the patch plan and its proof (which need release 1.2's routed netlist, which CI does not build),
