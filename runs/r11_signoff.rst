@@ -94,7 +94,10 @@ CI
 --
 
 ``.ci/run`` on a clean clone of cb40198 with an empty environment but for ``PATH`` took 937 s while R11
-shared the machine and ended ``ci: 13 passed, 0 failed``. Its new step, release 1.5 as a level, placed the
+shared the machine and ended ``ci: 13 passed, 0 failed``; on a clean clone of bc63440 on an idle machine
+it took 1,226 s, over the aim of 20 minutes, with the same 13 passed. From 6220f15 the grade, release 1.4
+and release 1.5 run as levels side by side, and a clean clone of 6220f15 on an idle machine took 889 s
+(``ci: 11 passed, 0 failed``, the three levels now one step). Its new step, release 1.5 as a level, placed the
 compact layout, passed ``signoff run --early`` on it (``SIGNOFF PARTIAL``, 5 passed), proved the placed
 netlist equal to release 1.1's RTL, passed the floorplan check, saw the floorplan check's self-test reject
 release 1.0's arrangement on the compact outline (array_density and region_density) and two exchanged scan
