@@ -56,6 +56,8 @@ sim_activity = $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) -
   --cache $(3)/cache --timescale 1ns/1ps -nospecify --two-state=random:1 --two-state-module $(4) -vcd $(5) \
   -v $(SIM_CELLS) $(2)
 
-# layout flow, and the open tool for its pictures
+# layout flow, and the open tool for its pictures; TIMER_HOOK holds the router's own timer
+# settings, which the flow and the checks source where a level's settings ask for them
 PNR_TOOL := laypnr
+TIMER_HOOK := tools/timer.tcl
 OPENROAD := openroad
