@@ -53,6 +53,25 @@ foreach macro $macro_masters {
 }
 read_def $def_file
 
+# the timer times the layout as the level's flow did: where its settings set
+# inputs_one_by_one, the inputs of a gate that carry one signal are timed one
+# by one, as sign-off times them, through the layout tool's hook (TIMER_HOOK)
+set inputs_one_by_one [setting SESSION_INPUTS_ONE_BY_ONE 0]
+if {$inputs_one_by_one ni {0 1}} {
+  puts "ERROR: SESSION_INPUTS_ONE_BY_ONE is $inputs_one_by_one, not 0 or 1"
+  exit 1
+}
+if {$inputs_one_by_one} {
+  set hook [setting TIMER_HOOK none]
+  if {![file readable $hook]} {
+    puts "ERROR: inputs one by one are asked for, but TIMER_HOOK names no readable file ($hook)"
+    exit 1
+  }
+  source $hook
+  timer_inputs_one_by_one
+  puts "timer: the inputs of a gate that carry one signal are timed one by one"
+}
+
 # after the constraints, so that their loads are seen with the parasitics
 proc read_parasitics {} {
   if {$::spef_file ne "none"} {

@@ -19,6 +19,10 @@ COMPACT_SIGNOFF_OUT = build/signoff/phmm_engine_$(COMPACT_VARIANT)
 COMPACT_SIGNOFF = $(SIGNOFF) run $(COMPACT_CONFIG) -D variant=$(COMPACT_VARIANT) -j $(THREADS)
 COMPACT_THREADS ?= $(LAYOUT_THREADS)
 COMPACT_OUTLINE := 193.536 120.96
+# the router's timer setting inputs_one_by_one, as the variant's settings leave it (lp.tcl, then
+# compact.tcl, then the variant's file), for the checks' sessions
+COMPACT_INPUTS_ONE_BY_ONE = $(or $(lastword $(shell sed -n 's/^set inputs_one_by_one \([01]\) *$$/\1/p' \
+  flow/phmm_engine/lp.tcl flow/phmm_engine/compact.tcl $(COMPACT_SETTINGS))),0)
 
 # release 1.0's stages, rules and own checks in the folders of the variant
 compact_make = $(MAKE) --no-print-directory LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) VIEWS_DIR=$(COMPACT_VIEWS_DIR) \
@@ -27,6 +31,7 @@ compact_make = $(MAKE) --no-print-directory LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) VIE
   VIEW_CHECK_OUTLINE="$(COMPACT_OUTLINE)" VIEW_CHECK_PIN_ORDER=1 \
   LAYOUT_THREADS=$(COMPACT_THREADS) DESIGN=$(COMPACT_DESIGN) CONFIG=$(COMPACT_CONFIG) \
   SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) SIGNOFF_RUN="$(COMPACT_SIGNOFF)" CHECK_SDC=$(FUNC_SDC) \
+  CHECK_INPUTS_ONE_BY_ONE=$(COMPACT_INPUTS_ONE_BY_ONE) \
   CHECKS_DIR=$(COMPACT_DIR)/checks PE_TABLE_DOC=$(COMPACT_LAYOUT_DIR)/reports/timing_pe.rst SIGNOFF_SELFTESTS= \
   FLOORPLAN_SETTINGS="flow/phmm_engine/lp.tcl flow/phmm_engine/compact.tcl $(COMPACT_SETTINGS)"
 

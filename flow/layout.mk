@@ -29,7 +29,8 @@ CORNERS := slow fast
 
 layout_environment = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) SYNTH_NETLIST=$(abspath $(LAYOUT_NETLIST)) \
   FUNC_SDC=$(abspath $(LAYOUT_SDC)) SHIFT_SDC=$(abspath $(LAYOUT_SHIFT_SDC)) LAYOUT_THREADS=$(LAYOUT_THREADS) \
-  LAYOUT_SETTINGS=$(if $(LAYOUT_SETTINGS),$(abspath $(LAYOUT_SETTINGS)))
+  LAYOUT_SETTINGS=$(if $(LAYOUT_SETTINGS),$(abspath $(LAYOUT_SETTINGS))) \
+  TIMER_HOOK=$(if $(TIMER_HOOK),$(abspath $(TIMER_HOOK)))
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/3_pdn.odb

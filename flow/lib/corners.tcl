@@ -34,6 +34,7 @@ proc read_corner_libraries {{corners {}}} {
       }
     }
   }
+  apply_timer_settings
 }
 
 proc set_closing_rc {} {

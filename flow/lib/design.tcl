@@ -13,6 +13,25 @@ proc read_libraries {} {
   foreach liberty $::liberty_files {
     read_liberty $liberty
   }
+  apply_timer_settings
+}
+
+# the timer settings that the level asks for (inputs_one_by_one in setup.tcl),
+# from the layout tool's hook
+proc apply_timer_settings {} {
+  if {$::inputs_one_by_one ni {0 1}} {
+    flow_error "inputs_one_by_one is $::inputs_one_by_one, not 0 or 1"
+  }
+  if {!$::inputs_one_by_one} {
+    return
+  }
+  set hook [setting TIMER_HOOK none]
+  if {![file readable $hook]} {
+    flow_error "inputs_one_by_one is set, but TIMER_HOOK names no readable file ($hook)"
+  }
+  source $hook
+  timer_inputs_one_by_one
+  puts "timer: the inputs of a gate that carry one signal are timed one by one"
 }
 
 proc stage_file {stage extension} {

@@ -31,6 +31,15 @@ set array_end_units {u_score_accumulator}
 # so four rows between the upper and lower rows stay outside the fences
 set array_street_rows 4
 
+# the router's timer times the inputs of a gate that carry one signal (one net
+# on two pins) one by one, as sign-off does. With its default, which adds a
+# delay for such inputs switching together, run R11's layout read 6.9 and
+# 6.6 ps less slack than sign-off on PE 14's and PE 13's worst paths, beyond
+# the correlation's 5 ps; timed one by one, its 20 compared endpoints at SS
+# agreed within 0.2 ps (tools/README.rst). Trials X0 to X2 were built with the
+# default and keep it.
+set inputs_one_by_one 1
+
 # the floorplan check: at least 60%, the array at most 62% once routed (from
 # its synthesized cells), every region of the rows at most 65% on the placed
 # and on the routed DEF (release 1.4's own routed regions reached 63.3%

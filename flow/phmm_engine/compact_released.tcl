@@ -8,3 +8,6 @@ set array_channels {}
 set array_channel_floor 0.0
 set array_end_units {}
 set array_street_rows 0
+
+# built, as recorded, with the router's timer as released (see compact.tcl)
+set inputs_one_by_one 0

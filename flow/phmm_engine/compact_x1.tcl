@@ -4,3 +4,6 @@ source [file join [file dirname [info script]] compact.tcl]
 
 set array_end_units {}
 set array_street_rows 0
+
+# built, as recorded, with the router's timer as released (see compact.tcl)
+set inputs_one_by_one 0

@@ -165,6 +165,14 @@ set scan_buffer_cell BUFx2_ASAP7_75t_L
 set synchronizer_pattern {*reset_sync*}
 set scan_enable_max_fanout 64
 
+# the timer: the layout's timer can time the inputs of a gate that carry one
+# signal (one net on two pins) as switching together and add a delay for it,
+# which sign-off's timer does not (tools/README.rst). 1 has every session of
+# the layout that reads libraries time them one by one, as sign-off does,
+# through the layout tool's hook that TIMER_HOOK names; 0 leaves the timer as
+# releases 1.0 to 1.4 were built with it
+set inputs_one_by_one 0
+
 # a grade of the block may change these settings in a file of its own
 set settings_file [setting LAYOUT_SETTINGS ""]
 if {$settings_file ne ""} {
