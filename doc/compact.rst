@@ -37,14 +37,14 @@ whole number of 0.432 um steps (1.6 x 2.16 um = 8 x 0.432 um), so the aspect rat
 goal asks for a starting utilization of at least 60% of the frozen RTL's first synthesis, 6,230.3 um2 of
 cells and 8,085.8 um2 of SRAMs, so the die may be at most 14,316.1 / 0.60 = 23,860 um2:
 
-=============  ===============  ================  ===========
-Height steps   Outline (um)     Area (um2)        Utilization
-=============  ===============  ================  ===========
-60 (1.0)       207.36 x 129.6   26,873.9          53.3%
-57             196.992 x 123.12 24,253.7          59.0%
-56             193.536 x 120.96 23,410.1          61.2%
-55             190.08 x 118.8   22,581.5          63.4%
-=============  ===============  ================  ===========
+=============  ==================  ================  ===========
+Height steps   Outline (um)        Area (um2)        Utilization
+=============  ==================  ================  ===========
+60 (1.0)       207.36 x 129.6      26,873.9          53.3%
+57             196.992 x 123.12    24,253.7          59.0%
+56             193.536 x 120.96    23,410.1          61.2%
+55             190.08 x 118.8      22,581.5          63.4%
+=============  ==================  ================  ===========
 
 Release 1.5 takes 56 steps, the largest outline that the goal allows: 193.536 by 120.96 um, 23,410.1 um2,
 61.2% of the frozen RTL's first synthesis (61.1% of release 1.1's, 6,217.1 um2 of cells, which is what the
@@ -134,3 +134,18 @@ X3). The floorplan check
 ``make compact-floorplan-check-test`` shows the check reject release 1.0's arrangement on the compact
 outline (trial X0: the array's cells take 63.8% of its fences at the floorplan, 72.4% once grown by
 1.135, and 72.1% placed) and a placed DEF with two scan pins exchanged.
+
+Timing model
+------------
+
+Release 1.5 is the first layout whose flow sets ``inputs_one_by_one`` (``flow/phmm_engine/setup.tcl``).
+Where one net drives two pins of a gate, as synthesis leaves it on an ``AO33x2`` of PE 14's worst insert
+path and two ``AO32x1`` cells of PE 13's worst delete path, among others, the router's timer by default
+adds a delay for the two inputs switching together; the sign-off command's timer times each input alone.
+On release 1.5's first layout (run R11) that delay, up to 7.85 ps on one arc, put two of the 30 endpoints
+that the correlation compares 6.6 and 6.9 ps below sign-off, against its 5 ps tolerance (run C2 in
+``runs/c2_joint_inputs.rst``). With the setting, every layout stage, the hand-off views and the own
+checks' timing sessions time such inputs one by one, as sign-off does, so the layout is closed against the
+timing that signs it off. Releases 1.0 to 1.4 keep the router's default, with which they were built and
+which passed their correlation, so they rebuild byte for byte. ``tools/README.rst`` names the router's own
+command behind the setting.

@@ -378,7 +378,8 @@ against the requirements, the landed floorplan scripts and records, and the SRAM
        ``signoff/pending``
      - trials X0 to X3 in ``runs/x1_compact_trials.rst`` (density by region on each placed DEF,
        global-route overflow and congestion, worst paths, delete-loop and hop slacks, clock insertion);
-       the routed layout's DRC and timing in the clean-checkout run R11
+       the routed layout's DRC and timing in the clean-checkout runs R11 and R12 (R12 after the layout was
+       done again with its timing setting)
    * - W2
      - The floorplan check limits the array to the target utilization plus its margin, 66% at 60%, so the
        unchanged arrangement (64% at the floorplan, 73% routed) would pass it
@@ -388,7 +389,7 @@ against the requirements, the landed floorplan scripts and records, and the SRAM
        DEF to 65%, and the utilization to at least 60%
      - ``make compact-floorplan-check-test``: the check rejects release 1.0's arrangement on the compact
        outline (trial X0) for both densities, and a placed DEF with two scan pins exchanged for its pin
-       order; in CI and in R11
+       order; in CI and in R11 and R12
    * - W3
      - The released pin table holds absolute coordinates: ``clk``, ``rst_n`` and ``axil_clk_phase`` would
        lie outside the compact die and ``scan_in[5..7]`` and ``scan_en`` under the read-buffer column
@@ -396,7 +397,7 @@ against the requirements, the landed floorplan scripts and records, and the SRAM
      - ``flow/lib/pin_refit.py`` writes ``flow/phmm_engine/pins_compact.tcl`` from release 1.0's table:
        the west pins keep their heights, the northeast pins keep their distance from the east edge, and
        the south pins keep their order within 0.78 to 22.0 um, west of the read-buffer column's halo
-     - the frozen check with ``ports`` and ``pin_order`` in R11, the floorplan check's pin sides and pin
+     - the frozen check with ``ports`` and ``pin_order`` in R11 and R12, the floorplan check's pin sides and pin
        order, and the view check of release 1.5's LEF against release 1.1's by name, edge and order
    * - W4
      - The specification's "480 sites by 60 rows" counts 0.432 and 2.16 um grid steps; release 1.0 has

@@ -414,7 +414,7 @@ What differs:
    :header-rows: 1
 
    * - Item
-     - Release 1.5 (run R11)
+     - Release 1.5 (run R12)
      - Release 1.4 (run R10)
    * - Outline
      - 193.536 by 120.96 um, 23,410.1 um2 (3,584 sites by 448 row pitches, 446 rows), 61.2% of the frozen
@@ -439,21 +439,25 @@ What differs:
        accumulator in PE 15's fence
      - the north band's two rows and the turn
    * - Cells
-     - 49,970 placed, with 455 spare gates and 65 tie cells in 65 kits, 7,490.0 um2
+     - 49,606 placed, with 455 spare gates and 65 tie cells in 65 kits, 7,444.4 um2
      - 50,627 placed, with 560 spare gates in 80 kits, 7,504.9 um2
    * - Clock tree
-     - insertion 236.8 to 297.2 ps at SS, skew 53.7 ps in sign-off, clock-pin slew 46.8 ps at TT
+     - insertion 237.6 to 301.2 ps at SS, skew 58.6 ps in sign-off, clock-pin slew 44.5 ps at TT
      - 276.3 to 346.5 ps, 63.1 ps, 53.6 ps
    * - Setup at SS, hold at FF
-     - +45.4 ps; +5.4 ps
+     - +43.0 ps; +8.0 ps functional, +7.0 ps in scan shift
      - +48.4 ps; +7.9 ps
    * - Power on the workload (logic)
-     - 52.813 mW (15.330 mW)
+     - 52.811 mW (15.328 mW)
      - 52.927 mW (15.442 mW)
 
 The scan chains are stitched by location over the new placement, so their order is new
 (``build/compact/checks/scan`` writes it with the scan shift check), and the spare kits stand on the grid of
-the smaller rows: 65 kits, every PE and unit holding some (the spare-cell check in run R11). As for every
+the smaller rows: 65 kits, every PE and unit holding some (the spare-cell check in run R12). As for every
 release, the 5% derate belongs at the top for the clock-to-output arcs (section "Views" above). The
 netlist, GDS, SPEF and timing models are new files under the names of release 1.0's and must not be mixed
 with another release's.
+Release 1.5's timing models were written, and its layout closed, with the router's timer timing the inputs
+of a gate that carry one signal one by one, as the sign-off command's timer does (``doc/compact.rst``,
+section "Timing model"); those of releases 1.0 to 1.4 were written with the router's default, which adds a
+few ps where such inputs switch together.

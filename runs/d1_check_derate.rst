@@ -10,15 +10,15 @@ functional constraints of e682905. ``set_timing_derate -cell_check`` on the ``fa
 set to each of four values in turn, and the worst hold path into any macro input and the setup path into
 ``u_cost_table.u_macro/addr_in[4]`` were reported each time.
 
-========================  =============================  =========  ===============================  ==========
-Check derate              Hold time at wd_in[7] (ps)     Hold slack  Setup time at addr_in[4] (ps)   Setup slack
-========================  =============================  =========  ===============================  ==========
-none                      50.00                          +2.67       50.00                           +883.46
-``-early 1.10``           55.00                          -2.33       50.00                           +883.46
-``-late 1.10``            50.00                          +2.67       55.00                           +878.46
-``-early 0.90``           45.00                          +7.67       50.00                           +883.46
-``-late 0.90``            50.00                          +2.67       45.00                           +888.46
-========================  =============================  =========  ===============================  ==========
+========================  =============================  ==========  ===============================  ===========
+Check derate              Hold time at wd_in[7] (ps)     Hold slack  Setup time at addr_in[4] (ps)    Setup slack
+========================  =============================  ==========  ===============================  ===========
+none                      50.00                          +2.67       50.00                            +883.46
+``-early 1.10``           55.00                          -2.33       50.00                            +883.46
+``-late 1.10``            50.00                          +2.67       55.00                            +878.46
+``-early 0.90``           45.00                          +7.67       50.00                            +883.46
+``-late 0.90``            50.00                          +2.67       45.00                            +888.46
+========================  =============================  ==========  ===============================  ===========
 
 The timer applies a check derate's early value to hold checks and its late value to setup checks, so both
 values are 1.10 to make each check harder. The SDCs of both modes now carry

@@ -62,6 +62,11 @@ X3    633491b   1.5, street for tree    routed, flow        +44.3     0        +
 R11   cb40198   1.0 to 1.5, clean       1.5 PASS, own miss  +45.4     0        +5.4       0         0      7,490      49,970
 RL6   cb40198   R11's build, 1.4        release, PASS       +48.4     0        +7.9       0         0      7,505      50,627
 RL7   cb40198   R11's build, 1.5        release, PASS       +45.4     0        +5.4       0         0      7,490      49,970
+C2    95c4c5b   R11's layout, timer     timing probe        +45.4     0        +5.4       -         -      -          -
+X4    d391bdd   1.5, inputs one by one  sign-off slack      +43.0     0        +7.0       0         -      7,444      49,606
+R12   bb9e433   1.0 to 1.5, clean       1.5 PASS            +43.0     0        +7.0       0         0      7,444      49,606
+RL8   bb9e433   R12's build, 1.4        release, PASS       +48.4     0        +7.9       0         0      7,505      50,627
+RL9   bb9e433   R12's build, 1.5        release, PASS       +43.0     0        +7.0       0         0      7,444      49,606
 ====  ========  ======================  ==================  ========  =======  =========  ========  =====  =========  ======
 
 S1 and P1 ran on RTL that had not landed yet, so they name no commit; S1's row gives its N = 16 figures.
@@ -103,7 +108,13 @@ From X0 on, the rows are those of release 1.5, the 800 MHz engine on the compact
 trial floorplans, built in the working tree from the settings files that 633491b commits and taken to the
 final stage; they give the flow's WNS and hold (the worst at FF over both modes) after routing and their
 placed cells. R11's figures in this row are release 1.5's, whose own checks failed on the correlation
-alone; those of releases 1.0 to 1.4 came out equal to R10's. RL6 and RL7 were R11's last steps.
+alone; those of releases 1.0 to 1.4 came out equal to R10's. RL6 and RL7 were R11's last steps. C2 timed
+R11's layout, rebuilt byte for byte at 95c4c5b, with the router's default and with the inputs of a gate
+that carry one signal timed one by one; its row gives sign-off's figures that the flow was compared
+against. X4 is release 1.5 laid out again with that setting in the working tree at d391bdd, judged by the
+sign-off command's slack and electrical steps and the correlation; its cell area is R12's, whose final DEF
+is byte for byte X4's. R12's figures in this row are release 1.5's; those of releases 1.0 to 1.4 came out
+equal to R11's. RL8 and RL9 were R12's last steps.
 
 Records
 -------
@@ -143,8 +154,11 @@ Records
 - The trial floorplans of release 1.5 (``x1_compact_trials.rst``): X0 to X3, with release 1.4's densities
   by region.
 - Sign-off of release 1.5 (``r11_signoff.rst``): R11, the release runs RL6 and RL7, and CI.
+- The router's timer on inputs that carry one signal (``c2_joint_inputs.rst``): C2, and X4.
+- Sign-off of release 1.5 with that setting (``r12_signoff.rst``): R12, the release runs RL8 and RL9, and
+  CI.
 
 ``signoff.csv`` holds the main figures of releases 1.0 and 1.1 from R6, of the grade from R8, of
-release 1.3 from R9, of release 1.4 from R10 and of release 1.5 from R11, written
+release 1.3 from R9, of release 1.4 from R10 and of release 1.5 from R12, written
 by the sign-off command's ``--record`` (those of release 1.0 equal R4's). Later runs are held to them
 within 2%.

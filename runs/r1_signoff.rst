@@ -28,23 +28,23 @@ with their own output folder.
 
 Figures of R1:
 
-=====================================  ==========  ======================================
-Figure                                 Value       Limit
-=====================================  ==========  ======================================
-Setup slack, func, SS                  +52.9 ps    0
-Hold slack, func and shift, FF         +2.7 ps     0
-Hold slack, func and shift, SS         +23.2 ps    0
-Clock latency (mean, SS)               280 ps      350 ps (420 ps for axil_clk)
-Clock skew (SS)                        46.5 ps     80 ps
-Placed cells (no fill, tap or decap)   53,243      about 50,000 planned, 100,000 bar
-Utilization                            60.4%       54% at the floorplan
-Static IR drop                         0.93%       3%
-Power at the workload                  54.9 mW     none (37.5 mW of it the SRAMs)
-DRC markers beyond a stock block's     0           0
-Router violations                      0           0
-Line and branch coverage               100%, 99.8% 90%
-Mutants caught                         30 of 30, 20 of 20 in control logic
-=====================================  ==========  ======================================
+=====================================  ===================================  ======================================
+Figure                                 Value                                Limit
+=====================================  ===================================  ======================================
+Setup slack, func, SS                  +52.9 ps                             0
+Hold slack, func and shift, FF         +2.7 ps                              0
+Hold slack, func and shift, SS         +23.2 ps                             0
+Clock latency (mean, SS)               280 ps                               350 ps (420 ps for axil_clk)
+Clock skew (SS)                        46.5 ps                              80 ps
+Placed cells (no fill, tap or decap)   53,243                               about 50,000 planned, 100,000 bar
+Utilization                            60.4%                                54% at the floorplan
+Static IR drop                         0.93%                                3%
+Power at the workload                  54.9 mW                              none (37.5 mW of it the SRAMs)
+DRC markers beyond a stock block's     0                                    0
+Router violations                      0                                    0
+Line and branch coverage               100%, 99.8%                          90%
+Mutants caught                         30 of 30, 20 of 20 in control logic  -
+=====================================  ===================================  ======================================
 
 The project's own checks on the final layout (``make signoff-checks``) all passed: eight scan chains of
 1,157 or 1,158 flops shift their pattern through, no control output is unknown after power-up on the RTL

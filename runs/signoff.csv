@@ -14,20 +14,20 @@ phmm_engine,synth_cells,44657
 phmm_engine,timed_endpoints,38694
 phmm_engine,wire_length_um,310205
 phmm_engine_compact,bench_bound_pct,91.4
-phmm_engine_compact,cell_area_um2,7490.02
+phmm_engine_compact,cell_area_um2,7444.43
 phmm_engine_compact,core_area_um2,23305.6
 phmm_engine_compact,die_area_um2,23410.1
 phmm_engine_compact,excepted_endpoints,4
 phmm_engine_compact,exceptions,4
-phmm_engine_compact,hold_slack_ns,0.005412
-phmm_engine_compact,logic_power_mw,15.3301
+phmm_engine_compact,hold_slack_ns,0.006989
+phmm_engine_compact,logic_power_mw,15.3281
 phmm_engine_compact,max_delays_ns,1.25
 phmm_engine_compact,period_ns,1.25
-phmm_engine_compact,power_mw,52.8133
-phmm_engine_compact,setup_slack_ns,0.045441
+phmm_engine_compact,power_mw,52.811
+phmm_engine_compact,setup_slack_ns,0.042969
 phmm_engine_compact,synth_cells,44524
 phmm_engine_compact,timed_endpoints,38850
-phmm_engine_compact,wire_length_um,332224
+phmm_engine_compact,wire_length_um,333604
 phmm_engine_eco1,bench_bound_pct,91.4
 phmm_engine_eco1,cell_area_um2,7793.97
 phmm_engine_eco1,core_area_um2,26761.9

@@ -112,3 +112,6 @@ Not run or left open
 - The trials' per-PE timing at placement is estimated from placement with ideal clocks.
 - The density growths from placement to routing outside the array are release 1.4's only; X2 shows that
   without the street the tree's buffers can raise a region's density by 13 points.
+- All four trials were built with the router's default timing of the inputs of a gate that carry one
+  signal. The released arrangement (X3's settings) was laid out again with those inputs timed one by one
+  (``c2_joint_inputs.rst``, run X4, then R12); X3's flow figures above are those of the first layout, R11's.

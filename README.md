@@ -408,60 +408,63 @@ outline, the pin table (`flow/lib/pin_refit.py` from release 1.0's) and the dens
 floorplan check holds release 1.5 to it. The floorplan is
 [doc/images/phmm_engine_compact_overview.png](doc/images/phmm_engine_compact_overview.png).
 
-Run R11 (`make signoff RUN_NAME=R11 SIGNOFF_FLAGS=--record THREADS=8` on a clean clone of cb40198,
-`runs/r11_signoff.rst`) built all six configurations from committed files, signed off releases 1.0, 1.1,
+Run R12 (`make signoff RUN_NAME=R12 SIGNOFF_FLAGS=--record THREADS=8` on a clean clone of bb9e433,
+`runs/r12_signoff.rst`) built all six configurations from committed files, signed off releases 1.0, 1.1,
 1.2 and 1.4 again with their figures unchanged (`SIGNOFF PASS`, 29, 30, 29 and 29 checks), gave release
 1.3 `SIGNOFF OPEN` on its one `tool:` row as before, and ended `SIGNOFF PASS phmm_engine_compact: 29 passed`
-for release 1.5. Every own check passed on the first five layouts and every one but the correlation of the
-flow with sign-off on release 1.5's, which misses its 5 ps tolerance on two of 30 endpoints (6.9 and
-6.6 ps, the flow reading less slack than sign-off), because the router's timer adds a delay where several
-inputs of a gate switch together, which the sign-off timer does not. That miss stands in `signoff/pending`,
-and `make signoff` counts its step as failed. The release runs RL6 of release 1.4 and RL7 of release 1.5
-(`signoff run signoff/phmm_engine_lp.toml --release` and `signoff run signoff/phmm_engine_compact.toml
---release`) closed R11: `SIGNOFF PASS phmm_engine_lp: 30
-passed` and `SIGNOFF PASS phmm_engine_compact: 30 passed`, the record check passing against R11's figures.
-R11 took 131 minutes and exited 2 on the one failed step. Release 1.5 is signed off by the sign-off
-command; of the project's own checks, the correlation is open.
+for release 1.5. Every own check passed on all six layouts. The release runs RL8 of release 1.4 and RL9 of
+release 1.5 (`signoff run signoff/phmm_engine_lp.toml --release` and `signoff run
+signoff/phmm_engine_compact.toml --release`) closed R12: `SIGNOFF PASS phmm_engine_lp: 30 passed` and `SIGNOFF PASS phmm_engine_compact: 30 passed`,
+the record check passing against the figures in `runs/signoff.csv`. R12 took 154 minutes and exited 0
+(`signoff: 9 steps, 0 failed`).
+Release 1.5 is signed off by the sign-off command and passes every own check.
+
+Release 1.5's first layout (run R11) failed one own check: the router's timer adds a delay where one net
+drives two pins of a gate, which the sign-off timer does not, so two of the 30 endpoints that the
+correlation compares read 6.6 and 6.9 ps below sign-off (run C2, `runs/c2_joint_inputs.rst`). Release 1.5
+now sets `inputs_one_by_one`, with which every layout stage, its views and its own checks time such
+inputs one by one, as sign-off does (`doc/compact.rst`, section "Timing model"), and was laid out again:
+R12's layout correlates within 1.1 ps. The figures below are that layout's.
 
 | Target | Limit | Release 1.5 | Run, commit |
 | --- | --- | --- | --- |
-| Function | release 1.1's RTL | equiv and rtl pass; placed netlist proved equal in CI | R11, cb40198 |
-| Outline | 1.6:1, at most 23,860 um2 (a starting utilization of at least 60%) | 193.536 by 120.96 um, 1.6000:1, 23,410.1 um2, 61.2% of the frozen RTL's first synthesis (61.1% of release 1.1's) | R11, cb40198 |
-| Ports, pin sides, pin order | release 1.0's | equal (frozen check of ports and pin order against release 1.0's final DEF, 0 changes; view check: 292 pins on release 1.1's edges and in its order; floorplan check: release 1.0's order on each edge) | R11, cb40198 |
-| Density by region | the array at most 62% routed from its synthesized cells, every region at most 65% placed and routed | the array 52.0% at the floorplan (59.1% grown by 1.135) and 61.3% routed; the densest other region 63.1% routed | R11, cb40198 |
-| Logic power on the workload (`power_mw - macro_power_mw`) | at most 15.728 mW (release 1.4's bound) | 15.330 mW (power_mw 52.813 mW, of which 37.483 mW the SRAMs) | R11, cb40198 |
-| Cell area | at most 7,793.97 um2 (release 1.1's) | 7,490.0 um2, spare kits included | R11, cb40198 |
-| Core clock, setup at SS with 5% OCV and 38 ps uncertainty | 1.25 ns | +45.4 ps | R11, cb40198 |
-| Hold at FF, 8 ps uncertainty | met in both modes | +5.4 ps functional, +6.1 ps in scan shift; +21.0 ps at SS | R11, cb40198 |
-| Delete loop of every PE | met, no exception | worst setup +44.3 ps at SS (PE 14), worst hold +46.2 ps at FF (PE 5), no exception on any PE path | R11, cb40198 |
-| Clock insertion delay | 350 ps (clk), 420 ps (axil_clk) | 236.8 to 297.2 ps (clk) and 268.7 to 270.8 ps (axil_clk) at SS, 134.8 to 172.4 ps (clk) at FF | R11, cb40198 |
-| Clock skew | 80 ps | 53.7 ps in sign-off, 60.5 ps at SS and 37.5 ps at FF over every sink | R11, cb40198 |
-| Clock-pin slew at TT | 60 ps (the command's ASAP7 bar) | 46.8 ps | R11, cb40198 |
-| Cycle bound | at most 100% | 91.4% on the workload run | R11, cb40198 |
-| Placed cells | about 50,000 | 49,970, of which 455 spare gates and 65 ties | R11, cb40198 |
-| SLVT share | at most 28% | 4.18% (2,090 cells); 67.3% RVT, 28.5% LVT | R11, cb40198 |
-| Static IR drop | 3% a rail | 0.88% on VDD (estimate) | R11, cb40198 |
-| Scan | 8 chains, shift at 100 MHz | 8 chains of 1,162 flops, each shifts its pattern through | R11, cb40198 |
-| Spare cells | release 1.4's rule | 455 gates in 65 kits, every PE and unit holding some, no functional cell more than 22.4 um from one | R11, cb40198 |
-| DRC, LVS | no class of error beyond a stock block's; clean | 0 markers beyond a stock block's; clean (metal traced, SRAMs as black boxes) | R11, cb40198 |
-| Coverage, mutants | 90%; mutants | 100% of lines, 99.8% of branches; 100% of mutants and control mutants | R11, cb40198 |
-| Flow against sign-off | within 5 ps | missed: 6.9 and 6.6 ps on 2 of the 30 endpoints, within 1.3 ps on the rest (`signoff/pending`) | R11, cb40198 |
+| Function | release 1.1's RTL | equiv and rtl pass; placed netlist proved equal in CI | R12, bb9e433 |
+| Outline | 1.6:1, at most 23,860 um2 (a starting utilization of at least 60%) | 193.536 by 120.96 um, 1.6000:1, 23,410.1 um2, 61.2% of the frozen RTL's first synthesis (61.1% of release 1.1's) | R12, bb9e433 |
+| Ports, pin sides, pin order | release 1.0's | equal (frozen check of ports and pin order against release 1.0's final DEF, 0 changes; view check: 292 pins on release 1.1's edges and in its order; floorplan check: release 1.0's order on each edge) | R12, bb9e433 |
+| Density by region | the array at most 62% routed from its synthesized cells, every region at most 65% placed and routed | the array 52.0% at the floorplan (59.1% grown by 1.135) and 60.9% routed; the densest other region 63.0% routed | R12, bb9e433 |
+| Logic power on the workload (`power_mw - macro_power_mw`) | at most 15.728 mW (release 1.4's bound) | 15.328 mW (power_mw 52.811 mW, of which 37.483 mW the SRAMs) | R12, bb9e433 |
+| Cell area | at most 7,793.97 um2 (release 1.1's) | 7,444.4 um2, spare kits included | R12, bb9e433 |
+| Core clock, setup at SS with 5% OCV and 38 ps uncertainty | 1.25 ns | +43.0 ps | R12, bb9e433 |
+| Hold at FF, 8 ps uncertainty | met in both modes | +8.0 ps functional, +7.0 ps in scan shift; +19.9 ps at SS | R12, bb9e433 |
+| Delete loop of every PE | met, no exception | worst setup +42.9 ps at SS (PE 4), worst hold +35.3 ps at FF (PE 2), no exception on any PE path | R12, bb9e433 |
+| Clock insertion delay | 350 ps (clk), 420 ps (axil_clk) | 237.6 to 301.2 ps (clk) and 252.7 to 255.8 ps (axil_clk) at SS, 137.1 to 175.1 ps (clk) at FF | R12, bb9e433 |
+| Clock skew | 80 ps | 58.6 ps in sign-off, 63.6 ps at SS and 38.0 ps at FF over every sink | R12, bb9e433 |
+| Clock-pin slew at TT | 60 ps (the command's ASAP7 bar) | 44.5 ps | R12, bb9e433 |
+| Cycle bound | at most 100% | 91.4% on the workload run | R12, bb9e433 |
+| Placed cells | about 50,000 | 49,606, of which 455 spare gates and 65 ties | R12, bb9e433 |
+| SLVT share | at most 28% | 4.64% (2,301 cells); 68.0% RVT, 27.3% LVT | R12, bb9e433 |
+| Static IR drop | 3% a rail | 0.88% on VDD (estimate) | R12, bb9e433 |
+| Scan | 8 chains, shift at 100 MHz | 8 chains of 1,162 flops, each shifts its pattern through | R12, bb9e433 |
+| Spare cells | release 1.4's rule | 455 gates in 65 kits, every PE and unit holding some, no functional cell more than 21.0 um from one | R12, bb9e433 |
+| DRC, LVS | no class of error beyond a stock block's; clean | 0 markers beyond a stock block's; clean (metal traced, SRAMs as black boxes) | R12, bb9e433 |
+| Coverage, mutants | 90%; mutants | 100% of lines, 99.8% of branches; 100% of mutants and control mutants | R12, bb9e433 |
+| Flow against sign-off | within 5 ps | within 1.1 ps on the 30 compared endpoints | R12, bb9e433 |
 
 `make compact-layout` writes the hand-off views to `build/compact/views/` (`doc/integration.rst`, section
 "Release 1.5", with the new outline and pin places). Its per-PE table is `doc/timing_pe_compact.rst`, a
-copy of the one that R11 wrote to `build/compact/layout/reports/timing_pe.rst`.
+copy of the one that R12 wrote to `build/compact/layout/reports/timing_pe.rst`.
 
 Open or thin in release 1.5:
 
-- The flow's correlation with sign-off misses its 5 ps tolerance on two endpoints (listed above and in
-  `signoff/pending`). The flow errs on the safe side, and the router has no setting that leaves out its
-  delay for inputs that switch together.
-- Hold at FF is +5.4 ps, on a stream input port's path into the loader's skid buffer, against +7.9 ps in
-  release 1.4.
+- Hold at FF is +7.0 ps in scan shift, on a stream input port's path into the loader's skid buffer, and
+  +8.0 ps functional, against +7.9 ps in release 1.4.
 - The outline is the largest that the locked goal allows; 55 steps (63.4%) were not tried, since the
   array already routes at 61% of its fences.
 - The spare kits stand on the grid of the smaller rows: 65 kits instead of release 1.4's 80.
 - The scan chains' order is new, as for release 1.4.
+- The trials X0 to X3 and their figures in `runs/x1_compact_trials.rst` were built with the router's
+  default timing of inputs that carry one signal; only the released arrangement was laid out again with
+  the new setting.
 - Everything open for release 1.0 stays: SRAM figures are estimates, DRC samples windows as the command
   draws them, LVS traces metal only, and the timing models' clock-to-output arcs lack the 5% derate.
 
@@ -486,6 +489,7 @@ The three levels (the grade, release 1.4 and release 1.5) run side by side once 
 built: one after another they took CI to 20.4 minutes on a clean clone of bc63440 on an idle machine (13
 passed, 0 failed), over its aim of 20. The run ends with a line that counts the steps and took 14.8 minutes
 on a clean clone of 6220f15 on an idle machine, with an empty environment but for `PATH` (11 passed, 0
+failed), and 15.2 minutes on a clean clone of bb9e433 while run R12 shared the machine (11 passed, 0
 failed). `.ci/run` calls it. `make signoff` runs outside CI; what CI leaves to it is the grade's and
 releases 1.4's and 1.5's layouts after placement, their sign-off, their release runs, release 1.4's power
 runs and the own checks of all three, and all of release 1.3 but its lock, design, bench, coverage and mutants checks: its
@@ -540,8 +544,8 @@ the ECO's layout, its sign-off and its own checks.
 | `make compact-floorplan-check-test` | the floorplan check with release 1.5's rules fed release 1.0's arrangement on the compact outline and two exchanged scan pins, which it must reject |
 | `make compact-pins` | the compact pin table written again from release 1.0's |
 
-`make signoff RUN_NAME=R11 SIGNOFF_FLAGS=--record THREADS=8` is the form that made run R11 (R10 for releases
-1.0 to 1.4, R9 for releases 1.0 to 1.3, R8 for releases 1.0 to 1.2, R6 for releases 1.0 and 1.1, R4 for release 1.0 alone).
+`make signoff RUN_NAME=R12 SIGNOFF_FLAGS=--record THREADS=8` is the form that made run R12 (R11 before release 1.5's timing
+setting, R10 for releases 1.0 to 1.4, R9 for releases 1.0 to 1.3, R8 for releases 1.0 to 1.2, R6 for releases 1.0 and 1.1, R4 for release 1.0 alone).
 
 The project needs the machine's `signoff` command (version 1.6 or later), which is its sign-off, and the
 synthesis, simulation, layout and equivalence tools named in `tools/README.rst`, together with OpenROAD,
