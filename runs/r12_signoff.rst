@@ -92,7 +92,8 @@ CI
 --
 
 ``.ci/run`` on a clean clone of bb9e433 with an empty environment but for ``PATH`` took 909 s while R12
-shared the machine and ended ``ci: 11 passed, 0 failed``.
+shared the machine and ended ``ci: 11 passed, 0 failed``; on a clean clone of 42c0343, which holds these
+records, on an idle machine it took 726 s with the same 11 passed.
 
 Not run or left open
 --------------------

@@ -489,8 +489,8 @@ The three levels (the grade, release 1.4 and release 1.5) run side by side once 
 built: one after another they took CI to 20.4 minutes on a clean clone of bc63440 on an idle machine (13
 passed, 0 failed), over its aim of 20. The run ends with a line that counts the steps and took 14.8 minutes
 on a clean clone of 6220f15 on an idle machine, with an empty environment but for `PATH` (11 passed, 0
-failed), and 15.2 minutes on a clean clone of bb9e433 while run R12 shared the machine (11 passed, 0
-failed). `.ci/run` calls it. `make signoff` runs outside CI; what CI leaves to it is the grade's and
+failed), 15.2 minutes on a clean clone of bb9e433 while run R12 shared the machine, and 12.1 minutes on a clean
+clone of 42c0343 on an idle machine (11 passed, 0 failed each time). `.ci/run` calls it. `make signoff` runs outside CI; what CI leaves to it is the grade's and
 releases 1.4's and 1.5's layouts after placement, their sign-off, their release runs, release 1.4's power
 runs and the own checks of all three, and all of release 1.3 but its lock, design, bench, coverage and mutants checks: its
 faults, the patch plan and its proof (which need release 1.2's routed netlist, which CI does not build),
