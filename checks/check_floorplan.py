@@ -25,7 +25,41 @@ def read_settings(path):
                 value += "\n" + lines[index]
                 index += 1
         settings[name] = value.strip("{}").split()
+        settings[name + ".raw"] = value
     return settings
+
+
+def tcl_words(text):
+    """The top-level words of a Tcl list, braces kept off."""
+    words, depth, word = [], 0, ""
+    for character in text:
+        if character == "{":
+            depth += 1
+            if depth == 1:
+                continue
+        elif character == "}":
+            depth -= 1
+            if depth == 0:
+                words.append(word)
+                word = ""
+                continue
+        if depth == 0 and character.isspace():
+            if word:
+                words.append(word)
+            word = ""
+            continue
+        word += character
+    if word:
+        words.append(word)
+    return words
+
+
+def expected_macros(settings):
+    """Macros and channels that the settings' roles and pairs ask for."""
+    roles = tcl_words(tcl_words(settings["macro_roles.raw"])[0])
+    count = sum(int(tcl_words(roles[index + 1])[2]) for index in range(0, len(roles), 2))
+    pairs = tcl_words(tcl_words(settings["macro_pairs.raw"])[0])
+    return count, len(pairs) // 3
 
 
 def setting(settings, name, kind=str):
@@ -412,7 +446,8 @@ def check_macros(checker, design, masters, sites, settings):
     halo = setting(settings, "macro_halo", float)
     macros = {name: component for name, component in design["components"].items()
               if masters[component["master"]][2][:1] == ["BLOCK"]}
-    checker.result("macro_count", len(macros) == 8, f"{len(macros)} macros")
+    count, _ = expected_macros(settings)
+    checker.result("macro_count", len(macros) == count, f"{len(macros)} macros, {count} expected")
     problems = []
     for name, component in macros.items():
         if component["placed"] is None or component["status"] not in ("FIXED", "FIRM", "COVER"):
@@ -478,7 +513,9 @@ def check_channels(checker, design, masters, settings, macros):
         channels = [channel for channel in channels if channel[:2] != span] + \
             [(west[2], east[0], max(west[3], east[3]))]
     channels.sort()
-    problems = [] if len(channels) == 3 else [f"{len(channels)} channels between facing macro columns, not 3"]
+    _, expected = expected_macros(settings)
+    problems = [] if len(channels) == expected else \
+        [f"{len(channels)} channels between facing macro columns, not {expected}"]
     shared = []
     for left, right, high in channels:
         if right - left < width - 1e-6:

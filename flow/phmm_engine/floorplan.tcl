@@ -70,22 +70,25 @@ proc place_fixed {inst x y orient} {
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
-set read_buffers [find_macros read_buffer]
-set boundary [find_macros boundary]
-
 # pairs from the east edge westward: the western column is mirrored so that
 # both columns face the shared channel
+set found_macros [dict create]
+foreach role [dict keys $macro_roles] {
+  dict set found_macros $role [find_macros $role]
+}
 set east_edge $die_width
 set channels {}
 set south_band_top 0.0
-foreach pair {bank_1 bank_0 input} columns [list \
-    [list [lindex $boundary 2] [lindex $boundary 3]] \
-    [list [lindex $boundary 0] [lindex $boundary 1]] \
-    [list $read_buffers [concat [find_macros haplotype] [find_macros cost_table]]]] {
+foreach {pair west_roles east_roles} $macro_pairs {
+  set columns {}
+  foreach roles [list $west_roles $east_roles] {
+    lappend columns [lmap role_index $roles {lindex [dict get $found_macros [lindex $role_index 0]] [lindex $role_index 1]}]
+  }
   lassign $columns west_column east_column
   set width [microns [[[lindex $east_column 0] getMaster] getWidth]]
+  set west_width [microns [[[lindex $west_column 0] getMaster] getWidth]]
   set east_x [snap [expr {$east_edge - $width}] $macro_x_step down]
-  set west_x [snap [expr {$east_x - $channel_width - $width}] $macro_x_step down]
+  set west_x [snap [expr {$east_x - $channel_width - $west_width}] $macro_x_step down]
   set tops {}
   foreach column [list $west_column $east_column] x [list $west_x $east_x] orient {MY R0} {
     set y 0.0
@@ -95,7 +98,7 @@ foreach pair {bank_1 bank_0 input} columns [list \
     }
     lappend tops [expr {$y - $macro_stack_gap}]
   }
-  lappend channels [list $pair [expr {$west_x + $width}] $east_x [tcl::mathfunc::max {*}$tops]]
+  lappend channels [list $pair [expr {$west_x + $west_width}] $east_x [tcl::mathfunc::max {*}$tops]]
   set south_band_top [tcl::mathfunc::max $south_band_top {*}$tops]
   set east_edge [expr {$west_x - 2 * $macro_halo}]
 }

@@ -29,9 +29,6 @@ foreach vt {LVT SLVT RVT} {
     lappend liberty_files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
   }
 }
-foreach master $macro_masters {
-  lappend liberty_files $platform_dir/lib/NLDM/$master.lib
-}
 
 # repair stays in LVT, because SLVT is budgeted to the delete loop alone
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* *_ASAP7_75t_R *_ASAP7_75t_SL}
@@ -116,6 +113,15 @@ set macro_roles {
   boundary    {fakeram_256x128 *bound*       4}
 }
 
+# macro pairs from the east edge westward, each a channel between a mirrored
+# western column and an upright eastern one, stacked from the south edge;
+# a column lists its macros as role and index in name order
+set macro_pairs {
+  bank_1 {{boundary 2}} {{boundary 3}}
+  bank_0 {{boundary 0}} {{boundary 1}}
+  input  {{read_buffer 0} {read_buffer 1}} {{haplotype 0} {cost_table 0}}
+}
+
 # processing elements, by their registers' names
 set pe_name_pattern {u_pe_array\.gen_pe\\?\[([0-9]+)\\?\]\.}
 
@@ -177,6 +183,11 @@ set inputs_one_by_one 0
 set settings_file [setting LAYOUT_SETTINGS ""]
 if {$settings_file ne ""} {
   source $settings_file
+}
+
+# the macros' views after the cells', once a grade's settings have named them
+foreach master $macro_masters {
+  lappend liberty_files $platform_dir/lib/NLDM/$master.lib
 }
 
 foreach library {design checks scan} {
