@@ -141,6 +141,8 @@ def prepare(arguments):
         for old in glob.glob(os.path.join(out, pattern)):
             os.remove(old)
     settings = read_settings(arguments.settings)
+    for path in arguments.more_settings:
+        settings.update(read_settings(path))
     closing = read_settings(arguments.closing)
     with open(arguments.signoff, "rb") as handle:
         signoff = tomllib.load(handle)
@@ -247,6 +249,9 @@ def prepare(arguments):
         compare = compare_lef_order if arguments.pin_order else compare_lef
         passed, text = compare(os.path.join(views, f"{DESIGN}.lef"), os.path.join(arguments.reference, f"{DESIGN}.lef"))
         lines.append(f"{'pass' if passed else 'FAIL'} reference_lef: {text}")
+    if arguments.clock_arcs:
+        passed, text = report_clock_arcs(views, arguments.clock_arcs, os.path.join(out, "clock_arcs.rpt"))
+        lines.append(f"{'pass' if passed else 'FAIL'} clock_arcs: {text}")
     with open(os.path.join(out, "reference.items"), "w") as handle:
         handle.write("".join(line + "\n" for line in lines))
     print(f"prepared {out}: {len(bits)} port bits, block timed with {os.path.basename(block_sdc)}")
@@ -322,6 +327,48 @@ def compare_corners(views):
                   f"clock-to-output of all {len({key[0] for key in clocked})} outputs differ from SS, each clock-to-output "
                   f"{faster:.1f} ps or more below SS at the smallest slew and load, minimum period {fast_period:.1f} "
                   f"against {slow_period:.1f} ps")
+
+
+# the clock arcs of these views against another release's, corner by corner: the delay of each
+# clock-to-output group and the figure of each setup and hold group at the smallest slew and load.
+# A relayout moves them with its clock tree, so they are reported for the chip top, not held to a bound.
+def report_clock_arcs(views, reference, path):
+    def first(tables):
+        values = [table[0] for name, table in sorted(tables.items())
+                  if name in ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint") and table]
+        return min(values) if values else None
+
+    lines = [f"clock arcs of {views} against {reference}, at the smallest slew and load (ps)",
+             f"{'corner':6} {'kind':12} {'arcs':>5} {'new min':>8} {'new max':>8} {'old min':>8} {'old max':>8} "
+             f"{'change min':>10} {'change max':>10}  largest change"]
+    summary = []
+    for corner in CORNERS:
+        files = [os.path.join(folder, f"{DESIGN}.{corner}.lib") for folder in (views, reference)]
+        missing = [file for file in files if not os.path.isfile(file)]
+        if missing:
+            return False, f"no {', '.join(missing)}"
+        new, _ = liberty_figures(files[0])
+        old, _ = liberty_figures(files[1])
+        for kind, types in (("clock-to-out", ("rising_edge", "falling_edge")), ("setup", ("setup_rising",)),
+                            ("hold", ("hold_rising",))):
+            keys = sorted(key for key in new if key[1] in types and key in old)
+            pairs = [(key, first(new[key]), first(old[key])) for key in keys]
+            pairs = [(key, a, b) for key, a, b in pairs if a is not None and b is not None]
+            if not pairs:
+                return False, f"no {kind} arcs in common at {corner}"
+            changes = [a - b for _, a, b in pairs]
+            largest = max(pairs, key=lambda item: abs(item[1] - item[2]))
+            lines.append(f"{corner:6} {kind:12} {len(pairs):5d} {min(a for _, a, _ in pairs):8.1f} "
+                         f"{max(a for _, a, _ in pairs):8.1f} {min(b for _, _, b in pairs):8.1f} "
+                         f"{max(b for _, _, b in pairs):8.1f} {min(changes):10.1f} {max(changes):10.1f}  "
+                         f"{largest[0][0]} {largest[1] - largest[2]:+.1f}")
+            only = len([key for key in new if key[1] in types and key not in old])
+            if only:
+                lines.append(f"{corner:6} {kind:12} {only} arcs in these views only")
+            summary.append(f"{kind} at {corner} {min(changes):+.1f} to {max(changes):+.1f} ps over {len(pairs)}")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return True, "changes against the reference's arcs: " + ", ".join(summary) + f" ({path})"
 
 
 # damaged copies of the views for the self-test: each case is a folder of links to the views with
@@ -547,6 +594,10 @@ def main():
     first.add_argument("--outline", default="", help="expected outline 'W H' in um, in place of frozen_outline")
     first.add_argument("--period", type=float, default=0.0, help="expected clk period of the functional SDC, in ps")
     first.add_argument("--reference", default="", help="views whose LEF outline and pins these must equal")
+    first.add_argument("--more-settings", action="append", default=[],
+                       help="a grade's settings files, read after setup.tcl in order")
+    first.add_argument("--clock-arcs", default="",
+                       help="views whose Liberty clock arcs these are reported against")
     first.add_argument("--pin-order", action="store_true",
                        help="compare the reference's pins by name, direction, layer, edge and order alone")
     last = commands.add_parser("report")

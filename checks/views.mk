@@ -17,6 +17,9 @@ VIEW_CHECK_PERIOD ?=
 VIEW_CHECK_REFERENCE ?=
 # 1 for a derivative on another outline: its pins against the reference's by name, edge and order alone
 VIEW_CHECK_PIN_ORDER ?=
+# a grade's settings files after setup.tcl, and the views whose clock arcs its own are reported against
+VIEW_CHECK_SETTINGS ?=
+VIEW_CHECK_CLOCK_ARCS ?=
 # how far a path through a port may time apart at the top and in the block
 VIEW_CHECK_TOLERANCE_PS ?= 3
 # the database beside the views, from which the self-test writes a view with both corners loaded
@@ -28,6 +31,7 @@ view_prepare = python3 checks/view_check.py prepare --views $(1) --out $(2) --se
   --closing flow/phmm_engine/setup_closing.tcl --signoff $(CONFIG) \
   --platform $(FLOW_HOME)/platforms/asap7 $(if $(VIEW_CHECK_OUTLINE),--outline "$(VIEW_CHECK_OUTLINE)") \
   $(if $(VIEW_CHECK_PERIOD),--period $(VIEW_CHECK_PERIOD)) $(if $(VIEW_CHECK_REFERENCE),--reference $(VIEW_CHECK_REFERENCE)) $(if $(VIEW_CHECK_PIN_ORDER),--pin-order) \
+  $(addprefix --more-settings ,$(VIEW_CHECK_SETTINGS)) $(if $(VIEW_CHECK_CLOCK_ARCS),--clock-arcs $(VIEW_CHECK_CLOCK_ARCS)) \
   > $(2)/prepare.log 2>&1 || { cat $(2)/prepare.log; echo "view check FAILED: prepare" | tee $(2)/views.rpt; exit 1; }
 
 # one session of the timer: views $(1), report folder $(2), session block or top $(3), corner $(4)
