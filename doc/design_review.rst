@@ -225,9 +225,9 @@ against the requirements, the landed floorplan scripts and records, and the SRAM
      - The ``cells`` setting is read by the command as a planned size with synthesis allowed 1.5 times it, so
        100,000 lets 150,000 synthesized cells pass
      - medium
-     - Not changed. The setting is twice the planned size, as for the 800 MHz grade, and the README compares
-       placed cells with about 50,000
-     - the README's targets table of the grade
+     - Not changed. The setting is twice the planned size, as for the 800 MHz grade, and the release notes
+       compare placed cells with about 50,000
+     - the grade's targets table in ``doc/releases.rst``, section "Release 1.2"
    * - G5
      - CI would check only the grade's bench, so a broken floorplan or constraint of the new layout would
        first show in the long ``make signoff``
@@ -321,7 +321,8 @@ against the requirements, the landed floorplan scripts and records, and the SRAM
      - The plan's proof needs release 1.2's routed netlist, which CI does not build
      - medium
      - The proof runs in the ECO stage under ``make signoff``. CI adds the change's lock, design and bench
-       checks with coverage, and the README says what CI leaves out
+       checks with coverage, and ``doc/ci.rst`` (section "What CI leaves to sign-off") says what CI leaves
+       out
      - a timed ``make ci`` on a clean clone
    * - P1
      - The goal took 19.2 mW of the 55.0 mW as the SRAMs and 35.8 mW as the logic, while the command adds
@@ -362,7 +363,8 @@ against the requirements, the landed floorplan scripts and records, and the SRAM
        while release 1.3 ends OPEN on its 'tool:' row and the plan adds a fault to its configuration
      - medium
      - Release 1.3 gains one fault with no change to its design or bench, and its faults check runs alone.
-       The README and records give each release's own verdict, 1.3 OPEN
+       The README, the release notes (``doc/releases.rst``) and the records give each release's own
+       verdict, 1.3 OPEN
      - run F3 (the faults check of release 1.3 alone) and the verdicts of the clean-checkout run of
        ``make signoff``
    * - W1

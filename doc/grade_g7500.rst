@@ -64,7 +64,8 @@ The kits stand on a grid of 16.2 um over the rows outside the macros. A grid poi
 the nearest free point beside it, a kit inside a PE's region joins that PE's placement group, and one more
 kit stands amid the registers of each of the register file, the loader, the sequencer and the
 accumulator. Every PE and each of those four units has spares among its own cells, and no functional cell
-lies more than 25 um from a spare gate (``make spare-check``, figures in the README).
+lies more than 25 um from a spare gate (``make spare-check``, figures in ``doc/releases.rst``, section
+"Release 1.2").
 
 The kit holds no flop. A flop whose clock pin is tied is an unclocked register to the timer, which the
 sign-off constraints check refuses, and a flop on the clock tree would load it. A metal-only ECO that
