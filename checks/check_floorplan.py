@@ -155,7 +155,9 @@ def read_def(path):
         name = item.lstrip("- ").split()[0]
         boxes = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
         regions[name] = [tuple(float(value) / units for value in box) for box in boxes]
-    design["regions"] = regions
+    # the array's regions are pe_N; a unit's own fence, such as the banks' wrappers', is kept apart
+    design["regions"] = {name: boxes for name, boxes in regions.items() if name.startswith("pe_")}
+    design["unit_regions"] = {name: boxes for name, boxes in regions.items() if not name.startswith("pe_")}
 
     groups = {}
     for item in statements(section(text, "GROUPS")):
@@ -167,7 +169,7 @@ def read_def(path):
                 break
             members.append(field)
         groups[fields[0]] = {"region": region.group(1) if region else None, "members": members}
-    design["groups"] = groups
+    design["groups"] = {name: group for name, group in groups.items() if group["region"] in design["regions"]}
 
     nets = {}
     routed_layers = {}
@@ -314,6 +316,12 @@ def check_regions(checker, design, masters, settings, label):
     die = design["die"]
     blocked = []
     columns = []
+    # where the settings give the wrappers' own growth, the channel between two boundary banks is
+    # the wrapper region, held with that growth from placement to routing
+    wrapper_growth = float(settings["wrapper_region_growth"][0]) if settings.get("wrapper_region_growth") else None
+    boundary_pattern = tcl_words(dict(zip(*[iter(tcl_words(tcl_words(settings["macro_roles.raw"])[0]))] * 2))
+                                 ["boundary"])[1]
+    boundary_columns = []
     for name, component in design["components"].items():
         if masters[component["master"]][2][:1] != ["BLOCK"] or not component["placed"]:
             continue
@@ -321,6 +329,8 @@ def check_regions(checker, design, masters, settings, label):
         halo = component["halo"] or (0.0, 0.0, 0.0, 0.0)
         blocked.append((box[0] - halo[0], box[1] - halo[1], box[2] + halo[2], box[3] + halo[3]))
         columns.append((box[0] - halo[0], box[2] + halo[2]))
+        if fnmatch.fnmatchcase(name, boundary_pattern):
+            boundary_columns.append((box[0] - halo[0], box[2] + halo[2]))
     if not blocked:
         checker.result("region_density", False, "the DEF has no placed macros")
         return
@@ -340,6 +350,9 @@ def check_regions(checker, design, masters, settings, label):
             west = [right for left, right in columns if right <= x]
             east = [left for left, right in columns if left > x]
             if west and east:
+                if wrapper_growth and any(right == max(west) for _, right in boundary_columns) and \
+                        any(left == min(east) for left, _ in boundary_columns):
+                    return f"wrapper region x {max(west):.1f} to {min(east):.1f}"
                 return f"between x {max(west):.1f} and {min(east):.1f}"
         return "rest"
 
@@ -371,6 +384,8 @@ def check_regions(checker, design, masters, settings, label):
             small.append(text)
             continue
         growth = array_growth if name == "array" else other_growth
+        if name.startswith("wrapper region") and not routed:
+            growth = wrapper_growth
         lines.append(text + (f" ({100 * density * growth:.1f}% routed)" if growth != 1.0 else ""))
         if density * growth > limit:
             problems.append(name)

@@ -127,9 +127,13 @@ CHECK_CORNER ?= SS
 # the router's timer settings of the level's layout (inputs_one_by_one in its settings), which the
 # check sessions take over, so that they time the layout as its flow did
 CHECK_INPUTS_ONE_BY_ONE ?= 0
+# the level's SRAM masters, where they differ from releases 1.0 to 1.5's
+CHECK_MACRO_MASTERS ?=
+CHECK_MACRO_COUNT ?=
 
 layout_session = rm -f $(4).rpt $(4).log; CHECK_DEF=$(1) CHECK_SDC=$(2) CHECK_CORNER=$(3) CHECK_SPEF=$(CHECK_SPEF) CHECK_REPORT=$(4).rpt \
-  SESSION_INPUTS_ONE_BY_ONE=$(CHECK_INPUTS_ONE_BY_ONE) TIMER_HOOK=$(if $(TIMER_HOOK),$(abspath $(TIMER_HOOK))) \
+  SESSION_INPUTS_ONE_BY_ONE=$(CHECK_INPUTS_ONE_BY_ONE) CHECK_MACRO_MASTERS="$(CHECK_MACRO_MASTERS)" \
+  CHECK_MACRO_COUNT=$(CHECK_MACRO_COUNT) TIMER_HOOK=$(if $(TIMER_HOOK),$(abspath $(TIMER_HOOK))) \
   $(5) $(PNR_TOOL) -threads $(THREADS) -exit $(6) > $(4).log 2>&1; status=$$?; \
   if [ -s $(4).rpt ]; then cat $(4).rpt; else grep -iE "error|fail" $(4).log | head -5; fi; \
   if [ $$status -ne 0 ]; then echo "FAIL $(notdir $(6)) exited with $$status ($(4).log)"; fi; exit $$status

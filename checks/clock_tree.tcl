@@ -21,8 +21,9 @@ foreach inst [get_cells *] {
     }
   }
 }
-if {$macro_sinks != 8} {
-  fail "$macro_sinks macro clock pins found, not 8"
+set macro_count [setting CHECK_MACRO_COUNT 8]
+if {$macro_sinks != $macro_count} {
+  fail "$macro_sinks macro clock pins found, not $macro_count"
 }
 
 # latest rising arrival at each sink, grouped by its clock

@@ -32,7 +32,7 @@ if {$corner ni {SS FF TT}} {
   puts "ERROR: corner $corner is none of SS, FF and TT"
   exit 1
 }
-set macro_masters {fakeram_256x64 fakeram_256x128 fakeram7_128x64}
+set macro_masters [setting CHECK_MACRO_MASTERS {fakeram_256x64 fakeram_256x128 fakeram7_128x64}]
 
 # libraries of one corner
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef

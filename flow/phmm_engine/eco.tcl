@@ -96,13 +96,30 @@ proc eco_figures {} {
   dict set figures "slew misses" [sta::max_slew_violation_count]
   dict set figures "capacitance misses" [sta::max_capacitance_violation_count]
   dict set figures "fanout misses" [sta::max_fanout_violation_count]
+  if {$::eco_clock_slew_limit ne ""} {
+    dict set figures "clock slew misses" [llength [clock_slew_pins]]
+  }
   return $figures
+}
+
+# register clock pins over eco_clock_slew_limit (ps) at the slow corner
+proc clock_slew_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $::eco_clock_slew_limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
 }
 
 proc miss_count {figures} {
   set count 0
-  foreach kind {setup hold slew capacitance fanout} {
-    incr count [dict get $figures "$kind misses"]
+  foreach kind {setup hold slew capacitance fanout {clock slew}} {
+    if {[dict exists $figures "$kind misses"]} {
+      incr count [dict get $figures "$kind misses"]
+    }
   }
   return $count
 }
@@ -207,6 +224,34 @@ foreach pin [missed_endpoints min] {
     insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_pins $pin] -location [list [microns $x] [microns $y]] \
       -buffer_name eco_hold_$hold_buffers -net_name eco_hold_$hold_buffers
     incr hold_buffers
+  }
+}
+
+# a clock leaf whose registers' pins see more than eco_clock_slew_limit goes
+# up a size, since the placement's parasitics that sized it can read less
+# than the routed net
+set clock_resizes 0
+if {$eco_clock_slew_limit ne ""} {
+  for {set round 0} {$round < [llength $clock_leaf_sizes]} {incr round} {
+    set leaves [dict create]
+    foreach pin [clock_slew_pins] {
+      set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+      if {$driver ne "NULL"} {
+        dict set leaves [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+    set changed 0
+    dict for {name inst} $leaves {
+      set size [lsearch -exact $clock_leaf_sizes [[$inst getMaster] getName]]
+      if {$size >= 0 && $size < [llength $clock_leaf_sizes] - 1} {
+        replace_cell [get_cells $name] [lindex $clock_leaf_sizes [expr {$size + 1}]]
+        incr changed
+      }
+    }
+    incr clock_resizes $changed
+    if {$changed == 0} {
+      break
+    }
   }
 }
 
@@ -320,6 +365,9 @@ lappend lines "" \
   "nets routed again [dict size $touched], and $cleared more around router violations in $round routes" \
   "router violations $drc_count" "wiring faults $wiring_faults" "placement legal" \
   [string trim $area] [instance_counts]
+if {$eco_clock_slew_limit ne ""} {
+  lappend lines "clock leaves a size up for their pins' slew $clock_resizes"
+}
 if {[string trim $limits] ne ""} {
   lappend lines "" "limits missed on the routed database" [string trim $limits]
 }

@@ -88,7 +88,21 @@ foreach {pair west_roles east_roles} $macro_pairs {
   set width [microns [[[lindex $east_column 0] getMaster] getWidth]]
   set west_width [microns [[[lindex $west_column 0] getMaster] getWidth]]
   set east_x [snap [expr {$east_edge - $width}] $macro_x_step down]
-  set west_x [snap [expr {$east_x - $channel_width - $west_width}] $macro_x_step down]
+  # a pinned pair keeps its place, and the rows between it and the pair to
+  # its east form a channel of the given name
+  if {[dict exists $pinned_pairs $pair]} {
+    lassign [dict get $pinned_pairs $pair] pinned_x gap
+    if {$pinned_x > $east_x + 1e-6} {
+      flow_error "pair $pair pinned at x $pinned_x, east of the room that ends at [format %.3f $east_x]"
+    }
+    set east_x $pinned_x
+    lappend channels [list $gap [expr {$east_x + $width}] [expr {$east_edge + 2 * $macro_halo}] $south_band_top]
+  }
+  set width_of_channel $channel_width
+  if {[dict exists $pair_channel_widths $pair]} {
+    set width_of_channel [dict get $pair_channel_widths $pair]
+  }
+  set west_x [snap [expr {$east_x - $width_of_channel - $west_width}] $macro_x_step down]
   set tops {}
   foreach column [list $west_column $east_column] x [list $west_x $east_x] orient {MY R0} {
     set y 0.0
@@ -360,6 +374,46 @@ dict for {index insts} $pe_insts {
   }
 }
 
+# the banks' wrappers and the registers that feed their macros stand in a
+# fence of their own below the floor of the named channel, so that their
+# gated clock trees stay short
+set wrapper_lines {}
+if {$wrapper_channel ne ""} {
+  set found [lsearch -index 0 -inline $channels $wrapper_channel]
+  if {$found eq ""} {
+    flow_error "wrapper_channel $wrapper_channel is none of the channels [lmap c $channels {lindex $c 0}]"
+  }
+  lassign $found pair west east
+  set box [list [expr {$west + $macro_halo}] $core_margin_y [expr {$east - $macro_halo}] [snap $array_channel_floor $row_height up]]
+  set members {}
+  set member_area 0.0
+  foreach inst [[block] getInsts] {
+    if {[is_macro $inst]} {
+      continue
+    }
+    foreach pattern $wrapper_units {
+      if {[string match $pattern [$inst getName]]} {
+        lappend members $inst
+        set member_area [expr {$member_area + [master_area [$inst getMaster]]}]
+        break
+      }
+    }
+  }
+  if {[llength $members] == 0} {
+    flow_error "wrapper_units $wrapper_units names no instance"
+  }
+  set region [odb::dbRegion_create [block] wrappers]
+  $region setRegionType INCLUSIVE
+  lassign $box x1 y1 x2 y2
+  odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+  set group [odb::dbGroup_create $region wrappers]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  lappend wrapper_lines [format "wrappers %.2f %.2f %.2f %.2f, %d cells, %.1f um2, %.1f %%" $x1 $y1 $x2 $y2 \
+    [llength $members] $member_area [expr {100 * $member_area / (($x2 - $x1) * ($y2 - $y1))}]]
+}
+
 # pins
 proc port_names {patterns} {
   set names {}
@@ -399,6 +453,6 @@ write_report 1_floorplan.rpt [join [list \
   "processing elements $pe_count, [format %.0f $share] um2 each" \
   [format "array cells %.1f um2 over %.1f um2, density %.1f %%, gates fed by several elements %d" \
     $pe_cell_area $array_area [expr {100 * $pe_cell_area / $array_area}] $shared] \
-  {*}$end_unit_lines {*}$region_lines] \n]
+  {*}$end_unit_lines {*}$wrapper_lines {*}$region_lines] \n]
 
 save_stage 1_floorplan

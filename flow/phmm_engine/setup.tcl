@@ -121,6 +121,16 @@ set macro_pairs {
   bank_0 {{boundary 0}} {{boundary 1}}
   input  {{read_buffer 0} {read_buffer 1}} {{haplotype 0} {cost_table 0}}
 }
+# pairs that keep a place of their own: the x of the eastern column, and the
+# name of the channel that the rows between the pair and the pair to its
+# east then form; none in releases 1.0 to 1.5
+set pinned_pairs {}
+# pairs whose channel is wider than channel_width (um)
+set pair_channel_widths {}
+# a fence below array_channel_floor in the named channel for the instances
+# that match wrapper_units; none in releases 1.0 to 1.5
+set wrapper_channel {}
+set wrapper_units {}
 
 # processing elements, by their registers' names
 set pe_name_pattern {u_pe_array\.gen_pe\\?\[([0-9]+)\\?\]\.}

@@ -84,6 +84,11 @@ set eco_hold_buffer BUFx2_ASAP7_75t_L
 set eco_reroute_reach 3.0
 set eco_route_rounds 4
 
+# a clock leaf goes up a size in the routed stage while a register's clock pin
+# sees more than this slew (ps) at SS on the routed parasitics; none in
+# releases 1.0 to 1.5
+set eco_clock_slew_limit {}
+
 if {$settings_file ne ""} {
   source $settings_file
 }
