@@ -7,9 +7,11 @@ include flow/grade.mk
 include flow/metal_eco.mk
 include flow/lp.mk
 include flow/compact.mk
+include flow/sram6.mk
 include checks/unit.mk
 include checks/spares.mk
 include checks/power.mk
+include checks/sram6.mk
 
 TOP := phmm_engine
 DESIGN := designs/$(TOP).json
@@ -100,11 +102,11 @@ RUN_NAME ?= local
 SIGNOFF_SELFTESTS ?= view-check-selftest checks-selftest
 
 # release 1.0, the eco of release 1.1 on its final database, the 937.5 MHz grade of release 1.2, its
-# metal-only eco of release 1.3, release 1.4 laid out for power and release 1.5 on the compact outline,
-# each with its own checks, then the unit tests and the release runs of 1.4 and 1.5. Every step runs,
-# and the last line counts those that failed.
-SIGNOFF_STEPS := signoff-1.0 eco-signoff grade-signoff eco2-signoff lp-signoff compact-signoff signoff-units \
-  lp-release compact-release
+# metal-only eco of release 1.3, release 1.4 laid out for power, release 1.5 on the compact outline and
+# release 1.6 with six SRAMs, each with its own checks, then the unit tests and the release runs of 1.4,
+# 1.5 and 1.6. Every step runs, and the last line counts those that failed.
+SIGNOFF_STEPS := signoff-1.0 eco-signoff grade-signoff eco2-signoff lp-signoff compact-signoff sram6-signoff \
+  signoff-units lp-release compact-release sram6-release
 
 signoff: signoff-layout views
 	@failed=0; \
@@ -121,7 +123,8 @@ signoff-1.0: signoff-layout views
 
 signoff-units:
 	$(MAKE) --no-print-directory regfile-saturation regfile-saturation-selftest lp-settings-compare \
-	  lp-settings-compare-selftest compact-floorplan-check-test
+	  lp-settings-compare-selftest compact-floorplan-check-test sram6-floorplan-check-test sram6-wrapper-test \
+	  sram6-protocol sram6-mutants-new
 
 signoff-checks: $(FINAL_DEF) $(FINAL_NETLIST)
 	@status=0; \
@@ -201,12 +204,12 @@ ci-floorplan: floorplan-check floorplan-check-test
 
 ci-selftest: checks-selftest
 
-ci-unit: regfile-saturation regfile-saturation-selftest
+ci-unit: regfile-saturation regfile-saturation-selftest sram6-wrapper-test sram6-protocol
 
-# the grade, release 1.4 and release 1.5 as levels, side by side once their netlists are built, each
+# the grade and releases 1.4, 1.5 and 1.6 as levels, side by side once their netlists are built, each
 # with its layout threads; run one after another they took CI to 20.4 minutes on an idle machine
-ci-levels: $(ECO_NETLIST) $(GRADE_NETLIST)
-	@$(MAKE) --no-print-directory -j 3 --output-sync=target ci-grade ci-lp ci-compact
+ci-levels: $(ECO_NETLIST) $(GRADE_NETLIST) $(SRAM6_NETLIST)
+	@$(MAKE) --no-print-directory -j 4 --output-sync=target ci-grade ci-lp ci-compact ci-sram6 SRAM6_THREADS=4
 
 # the grade through placement on its own floorplan, its constraints on what that placed, the proof of the
 # placed netlist against its RTL, and the floorplan and scan targets

@@ -27,6 +27,12 @@ model = ["build/sram6/src/rtl/models/fakeram_256x64.sv"]
 name = "fakeram7_256x256"
 model = ["build/sram6/src/rtl/models/fakeram7_256x256.sv"]
 
+# release 1.5's boundary macro is not placed here; it is listed so that the frozen check can read
+# release 1.5's final DEF, its start
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/eco1/src/rtl/models/fakeram_256x128.sv"]
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["build/sram6/src/rtl/models/fakeram7_128x64.sv"]
