@@ -7,7 +7,7 @@ Release 1.6 is release 1.5 with each boundary bank held in one ``fakeram7_256x25
 in Liberty area). It keeps release 1.5's outline, pins, function, clocks, constraints and targets, so it
 drops into release 1.5's tile, while every hand-off view is new. This document is the specification of
 what differs from release 1.5 (``doc/compact.rst``); the trials that chose the floorplan are recorded in
-``runs/s1_sram6_trials.rst`` and the plan's review findings are rows B1 to B4 of
+``runs/y1_sram6_trials.rst`` and the plan's review findings are rows B1 to B4 of
 ``doc/design_review.rst``.
 
 What is the same
@@ -73,10 +73,10 @@ and down the gap, and PE N-1 with the score accumulator down the banks' channel 
 The banks' channel below 30 um is the wrapper region. Its rows (24.3 by 30 um, 734 um2) hold both banks'
 wrappers with their read registers beside the macros' read pins, which end 27.6 um up the macros, and the
 hold buffers that the 404 macro inputs need. In release 1.5 each bank's wrappers took 150 to 170 um2 of a
-320 um2 foot; sharing one 20 um channel below 20 um (322 um2) gave 75% once routed in trial S3f20, over the
-65% bar, and widening the channel to 28 um at a 20 um floor (trial S4) left 64.2%. The sequencer's held
+320 um2 foot; sharing one 20 um channel below 20 um (322 um2) gave 75% once routed in trial Y4, over the
+65% bar, and widening the channel to 28 um at a 20 um floor (trial Y5) left 64.2%. The sequencer's held
 entries and write register are not fenced: a fence of their own put their gated clock trees at 514 ps
-(trials S5 and S6), since the tree's buffers may not stand inside a fence, and left free they stand near
+(trials Y6 and Y7), since the tree's buffers may not stand inside a fence, and left free they stand near
 their loads.
 
 Density budget
@@ -101,6 +101,6 @@ The derivative gains about 770 um2 of rows: bank 0's new macro covers release 1.
 rows the array held above 20 um, and two fewer macros need two fewer halos. Its gain is two fewer SRAM
 instances and halos an engine, not area. The floorplan check holds release 1.6 to release 1.5's rules,
 with the wrapper region a region of its own: on a placed DEF its cells count times 1.21, the growth from
-placement to routing that trials S3, S3f20 and S7 measured there (1.20 to 1.21, the hold buffers at the
-macro inputs). ``make sram6-floorplan-check-test`` shows the check reject trial S3f20, both banks' wrappers
+placement to routing that trials Y3, Y4 and Y8 measured there (1.20 to 1.21, the hold buffers at the
+macro inputs). ``make sram6-floorplan-check-test`` shows the check reject trial Y4, both banks' wrappers
 in a 20 um channel below 20 um.

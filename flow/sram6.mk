@@ -150,15 +150,15 @@ sram6-clock-tree:
 sram6-release: sram6-layout compact-layout
 	$(SRAM6_SIGNOFF) --release --out build/signoff/release_$(SRAM6_VARIANT)
 
-# the floorplan check must reject trial S3f20, whose 20 um channel holds both banks' wrappers below
+# the floorplan check must reject trial Y4, whose 20 um channel holds both banks' wrappers below
 # 20 um (design review B1), for its wrapper region, and pass the released arrangement
-SRAM6_CHECK_TEST_DIR = build/sram6_s3f20/layout/reports
+SRAM6_CHECK_TEST_DIR = build/sram6_y4/layout/reports
 sram6-floorplan-check-test: sram6-place
-	@$(MAKE) --no-print-directory sram6-place SRAM6_VARIANT=sram6_s3f20 SRAM6_THREADS=4
+	@$(MAKE) --no-print-directory sram6-place SRAM6_VARIANT=sram6_y4 SRAM6_THREADS=4
 	@mkdir -p $(SRAM6_CHECK_TEST_DIR)
 	@if $(FLOORPLAN_CHECK) $(addprefix --settings ,flow/phmm_engine/lp.tcl flow/phmm_engine/compact.tcl \
-	  flow/phmm_engine/sram6.tcl flow/phmm_engine/sram6_s3.tcl flow/phmm_engine/sram6_s3f20.tcl) \
-	  --floorplan build/sram6_s3f20/layout/1_floorplan.def build/sram6_s3f20/layout/6_place.def \
+	  flow/phmm_engine/sram6.tcl flow/phmm_engine/sram6_y3.tcl flow/phmm_engine/sram6_y4.tcl) \
+	  --floorplan build/sram6_y4/layout/1_floorplan.def build/sram6_y4/layout/6_place.def \
 	  > $(SRAM6_CHECK_TEST_DIR)/floorplan_s3f20.rpt 2>&1; then \
 	  echo "FAIL the floorplan check accepted both banks' wrappers in a 20 um channel below 20 um"; exit 1; fi
 	@$(call expect,^FAIL region_density: .*over the limit: .*wrapper region,$(SRAM6_CHECK_TEST_DIR)/floorplan_s3f20.rpt,the wrapper region's density went unseen)

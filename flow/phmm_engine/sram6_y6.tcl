@@ -1,4 +1,4 @@
-# trial S5: the released arrangement with a fence below the floor for both
+# trial Y6: the released arrangement with a fence below the floor for both
 # wrappers and the sequencer's held entries and write register, with their
 # clock gates
 source [file join [file dirname [info script]] sram6.tcl]

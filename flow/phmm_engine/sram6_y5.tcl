@@ -1,4 +1,4 @@
-# trial S4: the released arrangement with the floor of the banks' 28 um
+# trial Y5: the released arrangement with the floor of the banks' 28 um
 # channel at 20 um
 source [file join [file dirname [info script]] sram6.tcl]
 

@@ -1,4 +1,4 @@
-# trial S3: the input pair keeps release 1.5's place and the array takes the
+# trial Y3: the input pair keeps release 1.5's place and the array takes the
 # rows freed west of bank 0; the banks share one 20 um channel with its floor
 # at 30 um and no fence for the wrappers
 source [file join [file dirname [info script]] sram6.tcl]

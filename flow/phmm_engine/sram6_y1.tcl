@@ -1,4 +1,4 @@
-# trial S1: the input pair moves east beside the banks, whose wrappers stand
+# trial Y1: the input pair moves east beside the banks, whose wrappers stand
 # in one 20 um channel below 20 um, with no fence of their own (design
 # review B1)
 source [file join [file dirname [info script]] sram6.tcl]

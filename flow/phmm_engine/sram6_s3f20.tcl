@@ -1,4 +1,0 @@
-# trial S3 with the banks' wrappers below 20 um (design review B1)
-source [file join [file dirname [info script]] sram6_s3.tcl]
-
-set array_channel_floor 20.0
