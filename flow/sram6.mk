@@ -21,6 +21,8 @@ SRAM6_MACRO_MASTERS := fakeram_256x64 $(SRAM6_MACRO) fakeram7_128x64
 
 sram6_design = $(shell python3 -c 'import json; d = json.load(open("$(SRAM6_DESIGN)")); print($(1))' 2>/dev/null)
 SRAM6_SYNTH_RTL = $(filter-out %/models/%,$(call sram6_design," ".join(d["files"])))
+# the macros' models for the checks' simulations
+SRAM6_MODELS = $(call sram6_design," ".join(f for m in d["macros"] for f in m["model"]))
 # simulation takes the macro models of the copy, since rtl/models holds no 256x256 model
 SRAM6_SIM_RTL = $(call sram6_design," ".join(d["files"] + [f for m in d["macros"] for f in m["model"]]))
 
@@ -93,7 +95,8 @@ sram6_make = $(MAKE) --no-print-directory LAYOUT_DIR=$(SRAM6_LAYOUT_DIR) VIEWS_D
   VIEW_CHECK_OUTLINE="$(COMPACT_OUTLINE)" VIEW_CHECK_CLOCK_ARCS=$(COMPACT_VIEWS_DIR) \
   VIEW_CHECK_SETTINGS="flow/phmm_engine/lp.tcl flow/phmm_engine/compact.tcl flow/phmm_engine/sram6.tcl $(SRAM6_SETTINGS)" \
   MACRO_LIBS="$(MACRO_LIBS) $(SRAM6_MACRO_LIB)" \
-  MACRO_LEFS="$(MACRO_LEFS) $(SRAM6_MACRO_LEF)" \
+  MACRO_LEFS="$(MACRO_LEFS) $(SRAM6_MACRO_LEF)" MACROS="$(SRAM6_MACRO_MASTERS)" \
+  MACRO_MODELS="$(SRAM6_MODELS)" SIM_RTL="$(SRAM6_SYNTH_RTL) $(SRAM6_MODELS)" \
   LAYOUT_THREADS=$(SRAM6_THREADS) DESIGN=$(SRAM6_DESIGN) CONFIG=$(SRAM6_CONFIG) \
   SIGNOFF_OUT=$(SRAM6_SIGNOFF_OUT) SIGNOFF_RUN="$(SRAM6_SIGNOFF)" CHECK_SDC=$(FUNC_SDC) \
   CHECK_INPUTS_ONE_BY_ONE=$(SRAM6_INPUTS_ONE_BY_ONE) CHECK_MACRO_MASTERS="$(SRAM6_MACRO_MASTERS)" CHECK_MACRO_COUNT=6 \
