@@ -12,7 +12,10 @@ was written, and M1 to M5 from the review of the plan of its metal-only ECO. P1 
 of the plan of release 1.4 (the 800 MHz engine laid out afresh for the logic's power) against the
 requirements, the landed records and the sign-off command's notes. W1 to W4 come from the review of the plan
 of release 1.5 (release 1.4's engine on a compact 1.6:1 outline at a starting utilization of at least 60%)
-against the requirements, the landed floorplan scripts and records, and the SRAM views. The specification carries every fix, the 1.1 ones in the ECO's patch and the 1.3 ones in ``eco/eco2``. Bench runs are named by their plusarg, and faults by their name in the sign-off configuration.
+against the requirements, the landed floorplan scripts and records, and the SRAM views. B1 to B4 come from
+the review of the plan of release 1.6 (release 1.5 with each boundary bank in one 256x256 SRAM) against the
+requirements, the landed RTL, floorplan scripts and trial records, the locked files and the kit's SRAM
+views. The specification carries every fix, the 1.1 ones in the ECO's patch and the 1.3 ones in ``eco/eco2``. Bench runs are named by their plusarg, and faults by their name in the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -409,3 +412,44 @@ against the requirements, the landed floorplan scripts and records, and the SRAM
        pitches, 478 of them rows, and release 1.5's as 3,584 sites by 448 row pitches, 446 of them rows
      - the specification's outline sections against the rows of the placed DEFs (478 in release 1.0's,
        446 in release 1.5's), counted in ``runs/x1_compact_trials.rst``
+   * - B1
+     - With the banks as a mirrored pair on one 20 um channel, the channel's rows below 20 um (322 um2)
+       must take both banks' read registers (140 um2, 43.5%) and the rest of both feet's load, 69 to 104%
+       against the 65% bar, with twice the read pins where release 1.5's only global-route hot spots were
+     - high
+     - The wrapper region is sized for both banks at 65% or less: a 28 um channel with its floor at 30 um
+       (734 um2), the array sharing the channel above the floor, and the sequencer's held entries and
+       write register left free (fenced with the wrappers, their gated trees reached 514 ps). The
+       floorplan check holds the wrapper region as a region of its own with its measured growth of 1.21
+       from placement to routing
+     - trials Y1 to Y8 in ``runs/y1_sram6_trials.rst`` (density by region on each placed and final DEF,
+       global-route overflow, insertion and skew); ``make sram6-floorplan-check-test``, in CI, rejects
+       trial Y4 (both wrappers in a 20 um channel below 20 um) for its wrapper region; the floorplan
+       check on the final DEF in the sign-off run
+   * - B2
+     - The plan counted about 2,100 um2 of rows returned to the logic, but the new bank 0 covers release
+       1.5's bank 0 channel, so the net gain is about 700 um2
+     - medium
+     - The gain is stated as two fewer SRAM instances and halos an engine and about 770 um2 of rows, with
+       the rows restated by region before the arrangement was chosen
+     - the region table of ``doc/sram6.rst`` (section "Density budget") from the floorplan check's region
+       areas, beside release 1.5's
+   * - B3
+     - The plan said the chip top changes only its memory list and the engine's LEF, but a relayout brings
+       a new clock tree and chain order, so a top that kept release 1.5's Liberty would time every port
+       against clock arcs that moved
+     - medium
+     - The integration notes say that every view is new (GDS, LEF, Liberty at SS and FF, netlist, SPEF,
+       chain order; the SDC is unchanged) and that the top runs its timing and test patterns again
+     - the view check, which compares the LEF's pins with release 1.5's by name, layer and place and
+       reports the new Liberty's clock arcs against release 1.5's; the chain order written by the scan
+       shift check; section "Release 1.6" of ``doc/integration.rst``
+   * - B4
+     - The plan's other arrangement, each macro facing its own region, either leaves 10 um of rows at a
+       14 um region, which failed the tap rule, or spans 2 x 33.25 + 2 x 20 um and gains about 380 um2
+     - medium
+     - That arrangement was weighed against the shared channel and not taken: a region of at least 20 um
+       for each macro costs the array the rows that the shared channel gives it, and the gated registers
+       that feed both banks would stand apart from one of them
+     - not laid out; the weighing is in ``runs/y1_sram6_trials.rst`` and ``doc/sram6.rst``. Trials Y1 to
+       Y8 took the shared channel only

@@ -461,3 +461,64 @@ Release 1.5's timing models were written, and its layout closed, with the router
 of a gate that carry one signal one by one, as the sign-off command's timer does (``doc/compact.rst``,
 section "Timing model"); those of releases 1.0 to 1.4 were written with the router's default, which adds a
 few ps where such inputs switch together.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with each boundary bank in one ``fakeram7_256x256`` (``doc/sram6.rst``): six
+SRAMs an engine instead of eight. Its outline and pins are release 1.5's exactly, so it drops into release
+1.5's tile, but every view is new, because the cells, the clock tree and the wires were laid out again.
+``make sram6-layout`` writes its views to ``build/sram6/views/`` under the names of release 1.0's.
+
+Identical to release 1.5:
+
+- the outline, 193.536 by 120.96 um, and the 292 pins by name, layer and place (frozen against release
+  1.5's final DEF; the view check compares the LEF's pins with release 1.5's by name, layer and place),
+- the function at the ports, bit for bit, with its register map and cycle behaviour,
+- the constraints of both modes, byte for byte; the chip top's SDC for the engine does not change.
+
+The six SRAMs are ``u_read_buffer_0`` and ``u_read_buffer_1`` (``fakeram_256x64``), ``u_cost_table``
+(``fakeram_256x64``), ``u_haplotype`` (``fakeram7_128x64``) and the boundary banks ``u_boundary_0`` and
+``u_boundary_1`` (``fakeram7_256x256``, the macro instance ``u_macro`` in each). Release 1.5's
+``u_boundary_0`` to ``u_boundary_3`` (``fakeram_256x128``) are gone, so a chip top's memory list, its
+SRAM views and any test of the memories change with it.
+
+What the chip top must take anew and run again:
+
+- GDS, LEF, netlist and SPEF at SS and FF: new files under the old names, never to be mixed with release
+  1.5's.
+- Liberty at SS and FF: the new clock tree moves every clock arc. Against release 1.5's views the
+  clock-to-output arcs moved by -144.8 to +87.7 ps at SS and -71.9 to +46.4 ps at FF, the setup arcs by
+  -85.8 to +107.1 ps at SS and the hold arcs by -68.5 to +79.3 ps at SS and -27.5 to +50.5 ps at FF
+  (smallest slew and load, the view check's ``clock_arcs.rpt``). The top's timing must be run again with
+  the new Liberty and SPEF.
+- The scan chains: eight chains of 1,183 or 1,184 flops (release 1.5: 1,162), stitched by location over
+  the new placement, so their order is new; the scan shift check writes it. The top's test patterns must
+  be generated again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.6 (build Y8)
+     - Release 1.5 (run R12)
+   * - SRAM places (x of each column, um)
+     - read buffers 25.056, cost table and haplotype 61.776, bank 0 98.928 (MY), bank 1 160.272 (R0)
+     - 25.056, 61.776, bank 0 82.512 and 119.232, bank 1 139.968 and 176.688
+   * - Cells
+     - 50,277 placed, with 448 spare gates and 64 tie cells in 64 kits, 7,514.8 um2
+     - 49,606 placed, with 455 spare gates and 65 tie cells in 65 kits, 7,444.4 um2
+   * - Clock tree
+     - insertion 266.3 to 316.2 ps at SS, skew 47.0 ps in sign-off, clock-pin slew 55.5 ps at TT
+     - 237.6 to 301.2 ps, 58.6 ps, 44.5 ps
+   * - Setup at SS, hold at FF
+     - +43.4 ps; +1.9 ps in both modes
+     - +43.0 ps; +8.0 ps functional, +7.0 ps in scan shift
+   * - Power on the workload (logic)
+     - 47.683 mW (14.774 mW)
+     - 52.811 mW (15.328 mW)
+
+The SRAMs' share of the power is the abstract model's estimate, which charges every macro the same energy
+a clock edge whatever its size, so the total falls with two fewer macros (32.909 mW of SRAMs against
+37.483 mW in release 1.5) without any real saving being shown. The logic's own figure is the one to compare. As for
+every release, the 5% derate belongs at the top for the clock-to-output arcs (section "Views" above).

@@ -167,6 +167,42 @@ Release 1.5
    * - ``make compact-pins``
      - the compact pin table written again from release 1.0's
 
+Release 1.6
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Target
+     - What it does
+   * - ``make sram6-source``
+     - release 1.1's copy with the patches of ``eco/sram6`` in ``build/sram6/src/``
+   * - ``make sram6-bench``
+     - the locked bench's runs on the patched copy
+   * - ``make sram6-synth``, ``make sram6-eq``
+     - synthesis of the patched copy into ``build/sram6/synth/`` and its proof against the RTL
+   * - ``make sram6-function``, ``make sram6-mutants``
+     - the sign-off command's lock, design, bench and coverage steps, and its mutants, on the level
+   * - ``make sram6-place``
+     - release 1.6 through placement into ``build/sram6/layout/`` (``SRAM6_VARIANT=sram6_y1`` and the like a trial of ``runs/y1_sram6_trials.rst``, in ``build/NAME/``)
+   * - ``make sram6-layout``
+     - release 1.6 to GDS, its views in ``build/sram6/views/`` and its pictures
+   * - ``make sram6-signoff``, ``make sram6-checks``
+     - the sign-off command and the own checks on release 1.6's layout, or the own checks alone
+   * - ``make sram6-clock-tree``
+     - the clock tree's insertion and skew by the project's check
+   * - ``make sram6-release``
+     - the sign-off command's release run of release 1.6
+   * - ``make sram6-floorplan-check-test``
+     - the floorplan check with release 1.6's rules fed trial Y4 (both wrappers in a 20 um channel below 20 um), which it must reject
+   * - ``make sram6-wrapper-test``, ``make sram6-protocol``
+     - the wrapper's unit bench, and the protocol checker over the locked bench's runs with the scan case
+   * - ``make sram6-mutants-new``
+     - the mutant campaign over the patch's new lines
+   * - ``make ci-sram6``
+     - CI's part for release 1.6: placement, ``--early``, the placed netlist's proof and the floorplan check with its self-test
+
 Sign-off runs
 -------------
 
@@ -177,6 +213,7 @@ same form.
 ====  ==================================================
 Run   Releases built
 ====  ==================================================
+R13   1.0 to 1.6
 R12   1.0 to 1.5
 R11   1.0 to 1.5, before release 1.5's timing setting
 R10   1.0 to 1.4

@@ -39,9 +39,9 @@ recorded in ``runs/``.
      - release 1.4's engine on a compact outline of 193.536 by 120.96 um
      - PASS (R12, RL9)
    * - 1.6
-     - not yet built
-     - being built
-     - not yet built
+     - ``phmm_engine_sram6``
+     - release 1.5 with each boundary bank in one 256x256 SRAM, six SRAMs
+     - sign-off in a clean checkout (R13) not yet recorded
 
 Release 1.0
 -----------
@@ -914,4 +914,52 @@ Open or thin in release 1.5:
 Release 1.6
 -----------
 
-Release 1.6 is being built.
+Release 1.6 is release 1.5 with each boundary bank in one ``fakeram7_256x256`` instead of two
+``fakeram_256x128``: six SRAMs an engine instead of eight, 64 fewer SRAM instances over the accelerator's
+32 engines, the same bits and the same macro area. It keeps release 1.5's outline, pins, function, clocks,
+constraints and targets, so it drops into release 1.5's tile, with every view new. Its plan was reviewed
+before it was filed (rows B1 to B4 of ``doc/design_review.rst``). The RTL change is a patch on release
+1.1's copy (``eco/sram6``): a wrapper ``sram_256x256`` with its macro model, four columns a word in the
+sequencer, and the top's two bank instances. ``doc/sram6.rst`` specifies what differs and derives the
+floorplan, and ``doc/integration.rst`` (section "Release 1.6") says what the chip top must take anew.
+
+.. figure:: images/phmm_engine_sram6_routed.png
+
+   Routed layout of release 1.6
+
+The banks stand as a mirrored pair around a 28 um channel at the east edge, whose rows below 30 um are
+the wrapper region for both banks' wrappers and their macro inputs' hold buffers. The input pair keeps
+release 1.5's place, and the array takes the rows freed west of bank 0 and the banks' channel above 30 um,
+so that its U and the clock tree keep release 1.5's shape. Eight trials chose this
+(``runs/y1_sram6_trials.rst``): the plan's arrangement with one 20 um channel (Y1, Y2) and release 1.5's
+input pair with a 20 um channel (Y3, Y4) left the wrapper region at 65.7 to 74.6% once routed, over the
+65% bar; fencing the registers that feed the macros put their gated clock trees at 514 ps (Y6, Y7). The
+floorplan is in ``doc/images/phmm_engine_sram6_overview.png``.
+
+On the patched RTL the locked bench passes all 12 runs, and its port traces equal release 1.1's. The
+sign-off command's coverage reaches 100% of lines and 99.8% of branches (the open branch is in the
+register file), and its mutants 29 of 30 over all modules and 20 of 20 in control logic. The derivative's
+own tests of the new code (``checks/sram6``) are a unit bench of the wrapper, a protocol checker over the
+locked bench's runs (41,970 reads and 41,970 writes checked) with a scan case, and a mutant campaign over
+the patch's lines, which caught all 74 of its mutants (27 of them only by the own tests).
+
+Build Y8 of the released settings went through the sign-off command in the working tree at 3347234's
+settings: 29 checks passed, and only the record check failed, since the level had no row in
+``runs/signoff.csv`` before a run with ``--record``. Every own check passed on that layout (scan shift,
+four-state power-up on the RTL and the final netlist, SLVT 4.93%, per-PE timing, clock tree, correlation
+within 0.2 ps, view check, floorplan check, path classes and spare cells). Run R13, ``make signoff`` on a
+clean checkout with ``--record``, is the release's sign-off; its record is ``runs/r13_signoff.rst``.
+
+Y8's figures: setup +43.4 ps at SS; hold +1.9 ps at FF in both modes (the worst at an input of
+``u_read_buffer_1``, where release 1.5 kept +8.0 and +7.0 ps); the delete loops at least +43.3 ps of
+setup at SS and +34.9 ps of hold at FF; ``clk`` insertion 266.3 to 316.2 ps at SS and skew 47.0 ps in
+sign-off (50.0 ps by the project's check), clock-pin slew 55.5 ps at TT; 50,277 placed cells, 7,514.8 um2
+of cells, SLVT 4.93%; the logic's power 14.774 mW on the workload and 47.683 mW in all; static IR drop
+0.86%; 448 spare gates in 64 kits; eight scan chains of 1,183 or 1,184 flops. The SRAMs' 32.909 mW is
+the abstract model's estimate, which charges every macro the same energy a clock edge, so the total's
+fall from release 1.5 is not a saving.
+
+Open or thin in release 1.6: hold at FF is met by +1.9 ps in both modes, against release 1.5's +8.0 and +7.0 ps; the 28 um
+channel was the only wider channel tried; the arrangement with each macro facing its own region (review
+finding B4) was weighed and not laid out; the SRAM figures are the kit's abstract views, as for every
+release.

@@ -67,6 +67,14 @@ X4    d391bdd   1.5, inputs one by one  sign-off slack      +43.0     0        +
 R12   bb9e433   1.0 to 1.5, clean       1.5 PASS            +43.0     0        +7.0       0         0      7,444      49,606
 RL8   bb9e433   R12's build, 1.4        release, PASS       +48.4     0        +7.9       0         0      7,505      50,627
 RL9   bb9e433   R12's build, 1.5        release, PASS       +43.0     0        +7.0       0         0      7,444      49,606
+Y1    520ad54   1.6 trial, A, floor 20  final stage         +59.4     0        +3.7       0         -      -          52,956
+Y2    520ad54   1.6 trial, A, floor 30  final stage         +40.0     0        +7.7       0         -      -          52,272
+Y3    520ad54   1.6 trial, B, floor 30  final stage         +58.9     0        +10.1      0         -      -          51,655
+Y4    520ad54   1.6 trial, B, floor 20  final stage         +47.1     0        +4.1       0         -      -          51,252
+Y5    520ad54   1.6 trial, C, floor 20  final stage         +31.7     0        +7.8       0         -      -          51,187
+Y6    520ad54   1.6 trial, C, fences    final stage         -7.7      -        -5.2       0         -      -          57,032
+Y7    520ad54   1.6 trial, C, fence     final stage         +19.0     0        +4.5       0         -      -          51,440
+Y8    79342bf   1.6, working tree       sign-off, 29 pass   +43.4     0        +1.9       0         0      7,515      50,277
 ====  ========  ======================  ==================  ========  =======  =========  ========  =====  =========  ======
 
 S1 and P1 ran on RTL that had not landed yet, so they name no commit; S1's row gives its N = 16 figures.
@@ -115,6 +123,11 @@ against. X4 is release 1.5 laid out again with that setting in the working tree 
 sign-off command's slack and electrical steps and the correlation; its cell area is R12's, whose final DEF
 is byte for byte X4's. R12's figures in this row are release 1.5's; those of releases 1.0 to 1.4 came out
 equal to R11's. RL8 and RL9 were R12's last steps.
+From Y1 on, the rows are those of release 1.6, six SRAMs on release 1.5's outline. Y1 to Y7 are the trial
+floorplans, built in the working tree from the settings files that 520ad54 commits (under their former
+names) and taken to the final stage; they give the flow's WNS and hold (the worst at FF over both modes)
+at the final stage and their placed cells. Y8 is the released settings in the working tree, judged by a
+whole sign-off run without ``--record``, whose record check alone failed, and by every own check.
 
 Records
 -------
@@ -157,6 +170,8 @@ Records
 - The router's timer on inputs that carry one signal (``c2_joint_inputs.rst``): C2, and X4.
 - Sign-off of release 1.5 with that setting (``r12_signoff.rst``): R12, the release runs RL8 and RL9, and
   CI.
+- The trial floorplans of release 1.6 (``y1_sram6_trials.rst``): Y1 to Y8, with the densities of the
+  wrapper region.
 
 ``signoff.csv`` holds the main figures of releases 1.0 and 1.1 from R6, of the grade from R8, of
 release 1.3 from R9, of release 1.4 from R10 and of release 1.5 from R12, written

@@ -5,13 +5,14 @@ sequencing read against one candidate haplotype with a linear systolic array of 
 evaluate the match, insert and delete recurrences in a 16-bit logarithmic format, bit-exact against the
 reference model in `model/`. Pairs and cost tables arrive on a 128-bit AXI4-Stream input, and scores leave
 on a 32-bit valid/ready output. An AXI4-Lite register file runs on a 400 MHz clock divided from the 800 MHz
-core clock. The engine is a flat hard macro in ASAP7 with eight SRAMs, for a chip top that arrays 32 copies.
+core clock. The engine is a flat hard macro in ASAP7 with eight SRAMs (six in release 1.6), for a chip top that arrays 32 copies.
 
 Release 1.0 is the engine on an outline of 207.36 by 129.6 um, and release 1.1 adds one register to it by
 a functional ECO. Release 1.2 is a grade of the same block for a 937.5 MHz core clock on the same outline
 and pins, and release 1.3 changes that grade's register file in metal alone. Release 1.4 lays the 800 MHz
 engine out afresh for the logic's power, as a drop-in for release 1.1, and release 1.5 puts it on a compact
-outline of 193.536 by 120.96 um. Release 1.6 is being built. The notes of every release, with all their
+outline of 193.536 by 120.96 um. Release 1.6 is release 1.5 with each boundary bank in one 256x256 SRAM,
+six SRAMs instead of eight, on release 1.5's outline and pins. The notes of every release, with all their
 figures and caveats, are in [doc/releases.rst](doc/releases.rst).
 
 <img src="doc/images/phmm_engine_compact_routed.png" alt="Routed layout of release 1.5" width="360">
@@ -26,28 +27,28 @@ release's notes do not give.
 
 | Target | Limit | 1.0 | 1.1 | 1.2 (937.5 MHz) | 1.4 | 1.5 (compact) | 1.6 |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Run, commit | - | R4, d7a32c3 | R6, 2677744 | R8, 2fb707e | R10, 87d3f93 | R12, bb9e433 | not yet built |
-| Sign-off and release run (checks passed) | SIGNOFF PASS | PASS (29), RL1 PASS (30) | PASS (30), RL2 PASS (31) | PASS (29), RL3 PASS (30) | PASS (29), RL5 PASS (30) | PASS (29), RL9 PASS (30) | not yet built |
-| Outline | 1.6:1 (1.5 at most 23,860 um2) | 207.36 by 129.6 um | as 1.0 | as 1.0 | as 1.0 | 193.536 by 120.96 um | not yet built |
-| Setup | 1.25 ns (1.2 at 1.0666 ns) | +77.3 ps | +77.3 ps | +47.5 ps | +48.4 ps | +43.0 ps | not yet built |
-| Hold, functional and scan shift | met | +3.0 and +0.6 ps | +3.8 and +0.4 ps | +7.9 and +8.0 ps | +7.9 and +7.9 ps | +8.0 and +7.0 ps | not yet built |
-| Delete loop, worst setup and hold | met, no exception | +84.9 and +19.2 ps | +84.8 and +19.1 ps (R6b) | +47.3 and +33.4 ps | +45.9 and +40.0 ps | +42.9 and +35.3 ps | not yet built |
-| Clock insertion at SS (`clk`) | 350 ps | 276 to 326 ps | 276 to 326 ps | 267 to 333 ps | 276.3 to 346.5 ps | 237.6 to 301.2 ps | not yet built |
-| Clock skew | 80 ps | 44.6 ps | 44.6 ps | 58.3 ps | 63.1 ps | 58.6 ps | not yet built |
-| Clock-pin slew at TT | 60 ps | - | - | - | 53.6 ps | 44.5 ps | not yet built |
-| Cycle bound | at most 100% | 91.4% | 91.4% | 91.4% | 91.4% | 91.4% | not yet built |
-| Placed cells | about 50,000 | 53,266 | 53,546 | 56,844 | 50,627 | 49,606 | not yet built |
-| Cell area | at most 7,793.97 um2 (1.4, 1.5) | 7,760 um2 | 7,794 um2 | 8,074 um2 | 7,504.9 um2 | 7,444.4 um2 | not yet built |
-| SLVT share | at most 28% | 1.50% | 1.49% | 2.46% | 4.43% | 4.64% | not yet built |
-| Power on the workload (estimate) | - | 54.9 mW | 55.0 mW | 64.8 mW | 52.927 mW | 52.811 mW | not yet built |
-| Logic power on the workload | at most 15.728 mW (1.4, 1.5) | - | - | - | 15.442 mW | 15.328 mW | not yet built |
-| Static IR drop on VDD (estimate) | 3% | 0.97% | 0.97% | 1.14% | 0.91% | 0.88% | not yet built |
-| Scan | 8 chains, shift at 100 MHz | 1,157 or 1,158 flops a chain | 1,162 flops a chain | 1,162 flops a chain | 1,162 flops a chain | 1,162 flops a chain | not yet built |
-| Spare gates | - | - | - | 553 in 79 kits | 560 in 80 kits | 455 in 65 kits | not yet built |
-| DRC, LVS | no error class beyond a stock block's, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | not yet built |
-| Coverage of lines and branches | 90% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | not yet built |
-| Mutants killed, control mutants killed | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 100%, 100% | 100%, 100% | not yet built |
-| Flow against sign-off | within about 5 ps | 1.5 ps | - | 3.4 ps | 2.4 ps | 1.1 ps | not yet built |
+| Run, commit | - | R4, d7a32c3 | R6, 2677744 | R8, 2fb707e | R10, 87d3f93 | R12, bb9e433 | Y8, 3347234 (working tree); R13 not yet recorded |
+| Sign-off and release run (checks passed) | SIGNOFF PASS | PASS (29), RL1 PASS (30) | PASS (30), RL2 PASS (31) | PASS (29), RL3 PASS (30) | PASS (29), RL5 PASS (30) | PASS (29), RL9 PASS (30) | 29 passed, record check not yet written (Y8) |
+| Outline | 1.6:1 (1.5 and 1.6 at most 23,860 um2) | 207.36 by 129.6 um | as 1.0 | as 1.0 | as 1.0 | 193.536 by 120.96 um | as 1.5 |
+| Setup | 1.25 ns (1.2 at 1.0666 ns) | +77.3 ps | +77.3 ps | +47.5 ps | +48.4 ps | +43.0 ps | +43.4 ps |
+| Hold, functional and scan shift | met | +3.0 and +0.6 ps | +3.8 and +0.4 ps | +7.9 and +8.0 ps | +7.9 and +7.9 ps | +8.0 and +7.0 ps | +1.9 and +1.9 ps |
+| Delete loop, worst setup and hold | met, no exception | +84.9 and +19.2 ps | +84.8 and +19.1 ps (R6b) | +47.3 and +33.4 ps | +45.9 and +40.0 ps | +42.9 and +35.3 ps | +43.3 and +34.9 ps |
+| Clock insertion at SS (`clk`) | 350 ps | 276 to 326 ps | 276 to 326 ps | 267 to 333 ps | 276.3 to 346.5 ps | 237.6 to 301.2 ps | 266.3 to 316.2 ps |
+| Clock skew | 80 ps | 44.6 ps | 44.6 ps | 58.3 ps | 63.1 ps | 58.6 ps | 47.0 ps |
+| Clock-pin slew at TT | 60 ps | - | - | - | 53.6 ps | 44.5 ps | 55.5 ps |
+| Cycle bound | at most 100% | 91.4% | 91.4% | 91.4% | 91.4% | 91.4% | 91.4% |
+| Placed cells | about 50,000 | 53,266 | 53,546 | 56,844 | 50,627 | 49,606 | 50,277 |
+| Cell area | at most 7,793.97 um2 (1.4 to 1.6) | 7,760 um2 | 7,794 um2 | 8,074 um2 | 7,504.9 um2 | 7,444.4 um2 | 7,514.8 um2 |
+| SLVT share | at most 28% | 1.50% | 1.49% | 2.46% | 4.43% | 4.64% | 4.93% |
+| Power on the workload (estimate) | - | 54.9 mW | 55.0 mW | 64.8 mW | 52.927 mW | 52.811 mW | 47.683 mW |
+| Logic power on the workload | at most 15.728 mW (1.4 to 1.6) | - | - | - | 15.442 mW | 15.328 mW | 14.774 mW |
+| Static IR drop on VDD (estimate) | 3% | 0.97% | 0.97% | 1.14% | 0.91% | 0.88% | 0.86% |
+| Scan | 8 chains, shift at 100 MHz | 1,157 or 1,158 flops a chain | 1,162 flops a chain | 1,162 flops a chain | 1,162 flops a chain | 1,162 flops a chain | 1,183 or 1,184 flops a chain |
+| Spare gates | - | - | - | 553 in 79 kits | 560 in 80 kits | 455 in 65 kits | 448 in 64 kits |
+| DRC, LVS | no error class beyond a stock block's, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean |
+| Coverage of lines and branches | 90% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% |
+| Mutants killed, control mutants killed | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 100%, 100% | 100%, 100% | 29 of 30, 20 of 20 |
+| Flow against sign-off | within about 5 ps | 1.5 ps | - | 3.4 ps | 2.4 ps | 1.1 ps | 0.2 ps |
 
 Release 1.3 is not signed off. Run R9 (704fe38) ended SIGNOFF OPEN with 29 checks passed, on its one
 `tool:` row of `signoff/pending`, and its release run RL4 (e03c94c) ended SIGNOFF FAIL on the frozen check.
@@ -61,6 +62,12 @@ Runs R10 and R12 gave it the same verdict. The cell areas of releases 1.0 to 1.2
   open.
 - Hold at FF in release 1.5's scan shift is +7.0 ps, on a stream input port's path into the loader's skid
   buffer.
+- Release 1.6 is not yet signed off in a clean checkout: run R13 (`make signoff` with `--record`) has
+  not been recorded. Its build Y8 in the working tree passed 29 checks and every own check, failing only
+  the record check, which the first run with ``--record`` writes.
+- Hold at FF in release 1.6 is +1.9 ps in both modes, at an input of a read buffer's SRAM.
+- Release 1.6 tried one wider channel between its banks (28 um), and the arrangement with each bank facing
+  its own region of logic was weighed but not laid out.
 - Release 1.5's 55-step outline (63.4%) was not tried.
 - Release 1.5 carries 65 spare kits against release 1.4's 80.
 - The trials X0 to X3 of release 1.5 were built with the router's default timing of inputs that carry one
@@ -81,7 +88,8 @@ The test command is `.ci/run`, which calls `make ci`. It took 12.1 minutes on an
 [doc/ci.rst](doc/ci.rst) lists its steps and what it leaves to sign-off.
 
 `make signoff` builds every configuration from a clean checkout to GDS and runs the sign-off command and
-the project's own checks on each layout, then the unit tests and the release runs of releases 1.4 and 1.5.
+the project's own checks on each layout, then the unit tests and the release runs of releases 1.4, 1.5 and
+1.6.
 Every step runs, and the last line counts those that failed. Run R12 was made by
 `make signoff RUN_NAME=R12 SIGNOFF_FLAGS=--record THREADS=8`.
 
