@@ -18,9 +18,9 @@ The first steps check the function and the 800 MHz layout of release 1.0 up to p
 - equivalence of the placed netlist with the RTL,
 - the floorplan check,
 - the self-tests of the project's own checks,
-- the register file's saturation test.
+- the register file's saturation test, and release 1.6's wrapper bench and protocol runs.
 
-The grade, release 1.4 and release 1.5 are then taken as levels of their own. Each one runs its flow
+The grade and releases 1.4, 1.5 and 1.6 are then taken as levels of their own. Each one runs its flow
 through placement, ``signoff run --early`` on the placed DEF, the proof of the placed netlist against its
 RTL, and the floorplan and scan-target check.
 
@@ -42,6 +42,10 @@ RTL, and the floorplan and scan-target check.
      - the proof is against release 1.1's RTL. The floorplan and scan-target check also runs its self-test,
        in which release 1.0's arrangement on the compact outline and two exchanged scan pins must fail.
        Release 1.4's settings file is compared with the power record's chain.
+   * - Release 1.6
+     - its own synthesis of the patched copy, on release 1.5's outline with six SRAMs
+     - the proof is against the patched RTL. The floorplan check's self-test builds trial Y4 through
+       placement, which must fail for its wrapper region.
 
 Release 1.4 has release 1.1's function, whose lock, design, bench, coverage and mutants checks CI already
 runs, so its level adds none of them.
@@ -49,8 +53,9 @@ runs, so its level adds none of them.
 Run time
 --------
 
-The three levels run side by side once their netlists are built. Run one after another, they took CI to
-20.4 minutes on a clean clone of bc63440, over the aim of 20 minutes.
+The four levels run side by side once their netlists are built, release 1.6's layout at four threads.
+Run one after another, the first three took CI to 20.4 minutes on a clean clone of bc63440, over the aim
+of 20 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -75,6 +80,14 @@ The three levels run side by side once their netlists are built. Run one after a
    * - 42c0343
      - idle
      - 12.1 minutes
+     - 11 passed, 0 failed
+   * - 520ad54
+     - shared with the start of run R13 and with release 1.6's checks in the working tree
+     - 12.8 minutes
+     - 11 passed, 0 failed
+   * - 82df002
+     - shared with run R13
+     - 12.5 minutes
      - 11 passed, 0 failed
 
 Every run was on a clean clone of the commit.

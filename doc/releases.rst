@@ -941,7 +941,10 @@ sign-off command's coverage reaches 100% of lines and 99.8% of branches (the ope
 register file), and its mutants 29 of 30 over all modules and 20 of 20 in control logic. The derivative's
 own tests of the new code (``checks/sram6``) are a unit bench of the wrapper, a protocol checker over the
 locked bench's runs (41,970 reads and 41,970 writes checked) with a scan case, and a mutant campaign over
-the patch's lines, which caught all 74 of its mutants (27 of them only by the own tests).
+the patch's lines, which caught all 74 of its mutants (27 of them only by the own tests). One mutant of the
+sign-off command's draw survives the locked bench (the read enable's qualifier stuck at 1, which reads
+the bank every cycle without changing the ports); the protocol checker catches that change, as campaign
+mutants M017 to M019 show.
 
 Build Y8 of the released settings went through the sign-off command in the working tree at 3347234's
 settings: 29 checks passed, and only the record check failed, since the level had no row in
