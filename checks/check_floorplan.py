@@ -59,7 +59,8 @@ def expected_macros(settings):
     roles = tcl_words(tcl_words(settings["macro_roles.raw"])[0])
     count = sum(int(tcl_words(roles[index + 1])[2]) for index in range(0, len(roles), 2))
     pairs = tcl_words(tcl_words(settings["macro_pairs.raw"])[0])
-    return count, len(pairs) // 3
+    facing = [index for index in range(0, len(pairs), 3) if tcl_words(pairs[index + 1])]
+    return count, len(facing)
 
 
 def setting(settings, name, kind=str):

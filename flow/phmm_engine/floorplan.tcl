@@ -86,7 +86,12 @@ foreach {pair west_roles east_roles} $macro_pairs {
   }
   lassign $columns west_column east_column
   set width [microns [[[lindex $east_column 0] getMaster] getWidth]]
-  set west_width [microns [[[lindex $west_column 0] getMaster] getWidth]]
+  # a pair without a western column is one upright column facing a channel
+  # of rows to its west
+  set west_width 0.0
+  if {[llength $west_column]} {
+    set west_width [microns [[[lindex $west_column 0] getMaster] getWidth]]
+  }
   set east_x [snap [expr {$east_edge - $width}] $macro_x_step down]
   # a pinned pair keeps its place, and the rows between it and the pair to
   # its east form a channel of the given name
@@ -114,7 +119,7 @@ foreach {pair west_roles east_roles} $macro_pairs {
   }
   lappend channels [list $pair [expr {$west_x + $west_width}] $east_x [tcl::mathfunc::max {*}$tops]]
   set south_band_top [tcl::mathfunc::max $south_band_top {*}$tops]
-  set east_edge [expr {$west_x - 2 * $macro_halo}]
+  set east_edge [expr {[llength $west_column] ? $west_x - 2 * $macro_halo : $west_x}]
 }
 set turn_east [expr {$east_edge + $macro_halo}]
 set south_band_top [snap [expr {$south_band_top + $south_band_margin}] $row_height up]
