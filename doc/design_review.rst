@@ -448,8 +448,9 @@ views. The specification carries every fix, the 1.1 ones in the ECO's patch and 
      - The plan's other arrangement, each macro facing its own region, either leaves 10 um of rows at a
        14 um region, which failed the tap rule, or spans 2 x 33.25 + 2 x 20 um and gains about 380 um2
      - medium
-     - That arrangement was weighed against the shared channel and not taken: a region of at least 20 um
-       for each macro costs the array the rows that the shared channel gives it, and the gated registers
-       that feed both banks would stand apart from one of them
-     - not laid out; the weighing is in ``runs/y1_sram6_trials.rst`` and ``doc/sram6.rst``. Trials Y1 to
-       Y8 took the shared channel only
+     - Each macro's region is at least 20 um wide, and the arrangement was weighed against the shared
+       channel: the shared channel was released (trial Y8), and this one laid out as trial Y9 after the
+       choice. Y9 passed the tap rule and had larger timing margins, but the rows above the cost table
+       routed at 65.5%, over the 65% bar, so it is not released
+     - trial Y9 in ``runs/y1_sram6_trials.rst``: ``signoff run --early`` on its placed DEF (the tap rule
+       passed) and the floorplan check's channel widths and densities on its placed and final DEFs

@@ -930,7 +930,8 @@ floorplan, and ``doc/integration.rst`` (section "Release 1.6") says what the chi
 The banks stand as a mirrored pair around a 28 um channel at the east edge, whose rows below 30 um are
 the wrapper region for both banks' wrappers and their macro inputs' hold buffers. The input pair keeps
 release 1.5's place, and the array takes the rows freed west of bank 0 and the banks' channel above 30 um,
-so that its U and the clock tree keep release 1.5's shape. Eight trials chose this
+so that its U and the clock tree keep release 1.5's shape. Eight trials chose this, and a ninth (Y9)
+tried review finding B4's arrangement afterwards
 (``runs/y1_sram6_trials.rst``): the plan's arrangement with one 20 um channel (Y1, Y2) and release 1.5's
 input pair with a 20 um channel (Y3, Y4) left the wrapper region at 65.7 to 74.6% once routed, over the
 65% bar; fencing the registers that feed the macros put their gated clock trees at 514 ps (Y6, Y7). The
@@ -963,6 +964,7 @@ the abstract model's estimate, which charges every macro the same energy a clock
 fall from release 1.5 is not a saving.
 
 Open or thin in release 1.6: hold at FF is met by +1.9 ps in both modes, against release 1.5's +8.0 and +7.0 ps; the 28 um
-channel was the only wider channel tried; the arrangement with each macro facing its own region (review
-finding B4) was weighed and not laid out; the SRAM figures are the kit's abstract views, as for every
-release.
+channel was the only wider channel tried; the arrangement with each bank facing its own region (review
+finding B4, trial Y9) had larger timing margins (setup +64.6 ps, hold +8.4 ps at FF in the flow) but
+routed the rows above the cost table at 65.5%, over the 65% bar, and is not released; the SRAM figures
+are the kit's abstract views, as for every release.

@@ -79,6 +79,10 @@ entries and write register are not fenced: a fence of their own put their gated 
 (trials Y6 and Y7), since the tree's buffers may not stand inside a fence, and left free they stand near
 their loads.
 
+Each bank facing a 20 um region of its own (trial Y9, design review B4) passed the tap rule and had larger
+timing margins, but moved the input pair 7.8 um east, and the rows above the cost table then routed at
+65.5%, over the 65% bar, so it was not released.
+
 Density budget
 --------------
 

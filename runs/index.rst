@@ -75,6 +75,7 @@ Y5    520ad54   1.6 trial, C, floor 20  final stage         +31.7     0        +
 Y6    520ad54   1.6 trial, C, fences    final stage         -7.7      -        -5.2       0         -      -          57,032
 Y7    520ad54   1.6 trial, C, fence     final stage         +19.0     0        +4.5       0         -      -          51,440
 Y8    79342bf   1.6, working tree       sign-off, 29 pass   +43.4     0        +1.9       0         0      7,515      50,277
+Y9    (tree)    1.6 trial, D            final stage         +64.6     0        +8.4       0         -      -          51,087
 ====  ========  ======================  ==================  ========  =======  =========  ========  =====  =========  ======
 
 S1 and P1 ran on RTL that had not landed yet, so they name no commit; S1's row gives its N = 16 figures.
@@ -127,7 +128,9 @@ From Y1 on, the rows are those of release 1.6, six SRAMs on release 1.5's outlin
 floorplans, built in the working tree from the settings files that 520ad54 commits (under their former
 names) and taken to the final stage; they give the flow's WNS and hold (the worst at FF over both modes)
 at the final stage and their placed cells. Y8 is the released settings in the working tree, judged by a
-whole sign-off run without ``--record``, whose record check alone failed, and by every own check.
+whole sign-off run without ``--record``, whose record check alone failed, and by every own check. Y9 is
+design review B4's arrangement, laid out while run R13 ran, from the settings file that its record's
+commit holds.
 
 Records
 -------
@@ -170,7 +173,7 @@ Records
 - The router's timer on inputs that carry one signal (``c2_joint_inputs.rst``): C2, and X4.
 - Sign-off of release 1.5 with that setting (``r12_signoff.rst``): R12, the release runs RL8 and RL9, and
   CI.
-- The trial floorplans of release 1.6 (``y1_sram6_trials.rst``): Y1 to Y8, with the densities of the
+- The trial floorplans of release 1.6 (``y1_sram6_trials.rst``): Y1 to Y9, with the densities of the
   wrapper region.
 
 ``signoff.csv`` holds the main figures of releases 1.0 and 1.1 from R6, of the grade from R8, of

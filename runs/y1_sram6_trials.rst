@@ -1,15 +1,18 @@
-Y1 to Y8: trial floorplans of release 1.6
+Y1 to Y9: trial floorplans of release 1.6
 =========================================
 
 Release 1.6 holds each boundary bank in one ``fakeram7_256x256`` on release 1.5's outline and pins
-(``doc/sram6.rst``). Three arrangements of the south band were laid out, each from the data flow, and
-judged at placement, at the clock stage and at global route; variants of one arrangement change one
+(``doc/sram6.rst``). Three arrangements of the south band were laid out to choose the floorplan, each from
+the data flow, and judged at placement, at the clock stage and at global route; a fourth, the arrangement
+of design review B4, was laid out after the choice to answer that finding, so four designed arrangements
+were tried in all, one over the three that the plan allowed. Variants of one arrangement change one
 setting each. Every trial is the patched copy's synthesis (``build/sram6/synth``, 44,541 cells) with
 release 1.5's settings, built by ``make sram6-layout SRAM6_VARIANT=NAME`` at four threads from the
-settings files of 520ad54 (Y8 at eight threads from those of 79342bf), where Y1 to Y7 were named ``sram6_s1``, ``sram6_s2``, ``sram6_s3``,
-``sram6_s3f20``, ``sram6_s4``, ``sram6_s5`` and ``sram6_s6``; the next commit renamed them ``sram6_y1`` to
-``sram6_y7`` with no other change. A flow takes three to ten minutes, so every trial went on to the final
-stage, but each was judged before routing.
+settings files of 520ad54 (Y8 at eight threads from those of 79342bf), where Y1 to Y7 were named
+``sram6_s1``, ``sram6_s2``, ``sram6_s3``, ``sram6_s3f20``, ``sram6_s4``, ``sram6_s5`` and ``sram6_s6``; the
+next commit renamed them ``sram6_y1`` to ``sram6_y7`` with no other change. Y9 was added after the release was chosen and run R13 had begun, from
+the settings file ``sram6_y9`` of the commit that records it. A flow takes three to ten minutes, so every
+trial went on to the final stage, but each was judged before routing.
 
 Arrangements
 ------------
@@ -25,6 +28,9 @@ Arrangements
   below the floor are the wrapper region for both banks' wrappers, the hold buffers of their 404 macro
   inputs and whatever else the placer brings. Y6 and Y7 fence the registers that feed the macros below the
   floor; Y8 is the released settings.
+- D (Y9): design review B4's arrangement. Both banks stand upright (pins west), bank 1 at the east edge
+  and bank 0 at x 106.704, each facing a 20 um region of its own to its west; the input pair follows at
+  x 32.832 and 69.552, and the array shares both regions above the 30 um floor.
 
 Results
 -------
@@ -46,6 +52,7 @@ Y5    C     28 um    20 um  50.3%   64.2%   68.2%           +31.7   +7.8    284.
 Y6    C     28 um    30 um  39.4%   92.7%   98.8% (gap)     -7.7    -5.2    278.3 to 514.9  236.6
 Y7    C     28 um    30 um  19.1%   31.6%   64.5%           +19.0   +4.5    262.0 to 513.8  251.8
 Y8    C     28 um    30 um  42.8%   51.3%   62.2%           +43.3   +1.9    266.3 to 316.2  50.0
+Y9    D     2 x 20   30 um  42.4%   49.2%   65.5%           +64.6   +8.4    247.4 to 301.0  53.6
 ====  ====  =======  =====  ======  ======  ==============  ======  ======  ==============  =====
 
 Findings
@@ -81,14 +88,19 @@ at placement reached 70.9 ps at TT on another leaf. The routed stage now takes a
 while a register's clock pin reads over 60 ps at SS on the routed parasitics
 (``eco_clock_slew_limit``), which resized two leaves and left the worst pin at 55.5 ps at TT.
 
+Arrangement D (Y9) was laid out after the release was chosen, to answer design review B4 with a layout.
+Its wrapper region beside bank 1's pins routed at 49.2% and bank 0's own region at 44.8%; the sign-off
+command's ``--early`` on its placed DEF passed the tap rule with every cell on a row holding its taps, and
+the floorplan check counted one facing channel of at least 20 um. Its timing margins came out larger than
+Y8's (setup +64.6 ps, hold at FF +8.4 ps, skew 53.6 ps), but the rows above the cost table routed at
+65.5%, over the 65% bar, because the input pair moved 7.8 um east; on the placed DEF they read 58.0%.
+Y9 is therefore not released. It is the first candidate for a later layout of release 1.6, once the
+rows above the cost table are relieved, and it would take a sign-off run of its own.
+
 Not done
 --------
 
-The arrangement with each macro facing its own region of logic (design review B4) was weighed and not
-laid out: two regions of at least 20 um beside 2 x 33.25 um of macros gain about 380 um2 of rows where
-the shared channel gains about 770 um2, and the registers that feed both banks would stand beside one of
-them only. Its tap rule and channel widths were therefore not checked on a layout.
 The trials were judged by the flow's figures and the project's checks, not by sign-off runs; only Y8
-went through the sign-off command. The 28 um channel was the one wider channel tried. The three
+went through the sign-off command. The 28 um channel was the one wider channel tried. The four
 arrangements differ in more than one setting, so the effect of the input pair's place alone is read from
 Y2 against Y3 (both with a 20 um channel and a 30 um floor).

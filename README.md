@@ -66,8 +66,9 @@ Runs R10 and R12 gave it the same verdict. The cell areas of releases 1.0 to 1.2
   not been recorded. Its build Y8 in the working tree passed 29 checks and every own check, failing only
   the record check, which the first run with ``--record`` writes.
 - Hold at FF in release 1.6 is +1.9 ps in both modes, at an input of a read buffer's SRAM.
-- Release 1.6 tried one wider channel between its banks (28 um), and the arrangement with each bank facing
-  its own region of logic was weighed but not laid out.
+- Release 1.6 tried one wider channel between its banks (28 um). Its trial Y9, each bank facing its own
+  region, had larger timing margins but routed the rows above the cost table at 65.5%, over the 65% bar,
+  and is not released.
 - Release 1.5's 55-step outline (63.4%) was not tried.
 - Release 1.5 carries 65 spare kits against release 1.4's 80.
 - The trials X0 to X3 of release 1.5 were built with the router's default timing of inputs that carry one
