@@ -89,6 +89,10 @@ of 20 minutes.
      - shared with run R13
      - 12.5 minutes
      - 11 passed, 0 failed
+   * - 54617e0
+     - shared with run R13
+     - 13.2 minutes
+     - 11 passed, 0 failed
 
 Every run was on a clean clone of the commit.
 
