@@ -500,7 +500,7 @@ What the chip top must take anew and run again:
    :header-rows: 1
 
    * - Item
-     - Release 1.6 (build Y8)
+     - Release 1.6 (run R13)
      - Release 1.5 (run R12)
    * - SRAM places (x of each column, um)
      - read buffers 25.056, cost table and haplotype 61.776, bank 0 98.928 (MY), bank 1 160.272 (R0)

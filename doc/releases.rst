@@ -41,7 +41,7 @@ recorded in ``runs/``.
    * - 1.6
      - ``phmm_engine_sram6``
      - release 1.5 with each boundary bank in one 256x256 SRAM, six SRAMs
-     - sign-off in a clean checkout (R13) not yet recorded
+     - PASS (R13, RL12)
 
 Release 1.0
 -----------
@@ -951,10 +951,17 @@ Build Y8 of the released settings went through the sign-off command in the worki
 settings: 29 checks passed, and only the record check failed, since the level had no row in
 ``runs/signoff.csv`` before a run with ``--record``. Every own check passed on that layout (scan shift,
 four-state power-up on the RTL and the final netlist, SLVT 4.93%, per-PE timing, clock tree, correlation
-within 0.2 ps, view check, floorplan check, path classes and spare cells). Run R13, ``make signoff`` on a
-clean checkout with ``--record``, is the release's sign-off; its record is ``runs/r13_signoff.rst``.
+within 0.2 ps, view check, floorplan check, path classes and spare cells). Run R13 was ``make signoff
+RUN_NAME=R13 SIGNOFF_FLAGS=--record THREADS=8`` on a clean clone of 79342bf, fast-forwarded during its first
+step to 3347234, which changes only the macro list and models of release 1.6's own checks
+(``runs/r13_signoff.rst``). It built all seven configurations, signed off releases 1.0, 1.1, 1.2, 1.4 and
+1.5 again with their figures unchanged, gave release 1.3 ``SIGNOFF OPEN`` on its ``tool:`` row as before,
+and ended ``SIGNOFF PASS phmm_engine_sram6: 29 passed`` for release 1.6, its final DEF byte for byte Y8's.
+Every own check passed on all seven layouts. The release run RL12 (``signoff run
+signoff/phmm_engine_sram6.toml --release``) ended ``SIGNOFF PASS phmm_engine_sram6: 30 passed``. Release
+1.6 is signed off by the sign-off command and passes every own check.
 
-Y8's figures: setup +43.4 ps at SS; hold +1.9 ps at FF in both modes (the worst at an input of
+The figures of R13 (equal to Y8's): setup +43.4 ps at SS; hold +1.9 ps at FF in both modes (the worst at an input of
 ``u_read_buffer_1``, where release 1.5 kept +8.0 and +7.0 ps); the delete loops at least +43.3 ps of
 setup at SS and +34.9 ps of hold at FF; ``clk`` insertion 266.3 to 316.2 ps at SS and skew 47.0 ps in
 sign-off (50.0 ps by the project's check), clock-pin slew 55.5 ps at TT; 50,277 placed cells, 7,514.8 um2

@@ -76,6 +76,10 @@ Y6    520ad54   1.6 trial, C, fences    final stage         -7.7      -        -
 Y7    520ad54   1.6 trial, C, fence     final stage         +19.0     0        +4.5       0         -      -          51,440
 Y8    79342bf   1.6, working tree       sign-off, 29 pass   +43.4     0        +1.9       0         0      7,515      50,277
 Y9    (tree)    1.6 trial, D            final stage         +64.6     0        +8.4       0         -      -          51,087
+R13   79342bf   1.0 to 1.6, clean       1.6 PASS            +43.4     0        +1.9       0         0      7,515      50,277
+RL10  79342bf   R13's build, 1.4        release, PASS       +48.4     0        +7.9       0         0      7,505      50,627
+RL11  79342bf   R13's build, 1.5        release, PASS       +43.0     0        +7.0       0         0      7,444      49,606
+RL12  79342bf   R13's build, 1.6        release, PASS       +43.4     0        +1.9       0         0      7,515      50,277
 ====  ========  ======================  ==================  ========  =======  =========  ========  =====  =========  ======
 
 S1 and P1 ran on RTL that had not landed yet, so they name no commit; S1's row gives its N = 16 figures.
@@ -130,7 +134,9 @@ names) and taken to the final stage; they give the flow's WNS and hold (the wors
 at the final stage and their placed cells. Y8 is the released settings in the working tree, judged by a
 whole sign-off run without ``--record``, whose record check alone failed, and by every own check. Y9 is
 design review B4's arrangement, laid out while run R13 ran, from the settings file that its record's
-commit holds.
+commit holds. R13 began on a clean clone of 79342bf and was fast-forwarded during its first step to
+3347234, which changes only release 1.6's own checks; its figures in this row are release 1.6's, and those
+of releases 1.0 to 1.5 came out equal to their records. RL10 to RL12 were R13's last steps.
 
 Records
 -------
@@ -175,8 +181,9 @@ Records
   CI.
 - The trial floorplans of release 1.6 (``y1_sram6_trials.rst``): Y1 to Y9, with the densities of the
   wrapper region.
+- Sign-off of release 1.6 (``r13_signoff.rst``): R13 and the release runs RL10 to RL12.
 
 ``signoff.csv`` holds the main figures of releases 1.0 and 1.1 from R6, of the grade from R8, of
-release 1.3 from R9, of release 1.4 from R10 and of release 1.5 from R12, written
+release 1.3 from R9, of release 1.4 from R10, of release 1.5 from R12 and of release 1.6 from R13, written
 by the sign-off command's ``--record`` (those of release 1.0 equal R4's). Later runs are held to them
 within 2%.

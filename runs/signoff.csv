@@ -85,3 +85,18 @@ phmm_engine_lp,setup_slack_ns,0.048366
 phmm_engine_lp,synth_cells,44524
 phmm_engine_lp,timed_endpoints,38850
 phmm_engine_lp,wire_length_um,326163
+phmm_engine_sram6,bench_bound_pct,91.4
+phmm_engine_sram6,cell_area_um2,7514.77
+phmm_engine_sram6,core_area_um2,23305.6
+phmm_engine_sram6,die_area_um2,23410.1
+phmm_engine_sram6,excepted_endpoints,4
+phmm_engine_sram6,exceptions,4
+phmm_engine_sram6,hold_slack_ns,0.001861
+phmm_engine_sram6,logic_power_mw,14.7736
+phmm_engine_sram6,max_delays_ns,1.25
+phmm_engine_sram6,period_ns,1.25
+phmm_engine_sram6,power_mw,47.6827
+phmm_engine_sram6,setup_slack_ns,0.043373
+phmm_engine_sram6,synth_cells,44541
+phmm_engine_sram6,timed_endpoints,39502
+phmm_engine_sram6,wire_length_um,313806

@@ -15,9 +15,9 @@ outline of 193.536 by 120.96 um. Release 1.6 is release 1.5 with each boundary b
 six SRAMs instead of eight, on release 1.5's outline and pins. The notes of every release, with all their
 figures and caveats, are in [doc/releases.rst](doc/releases.rst).
 
-<img src="doc/images/phmm_engine_compact_routed.png" alt="Routed layout of release 1.5" width="360">
+<img src="doc/images/phmm_engine_sram6_routed.png" alt="Routed layout of release 1.6" width="360">
 
-*Routed layout of release 1.5.*
+*Routed layout of release 1.6.*
 
 ## Targets and results
 
@@ -27,8 +27,8 @@ release's notes do not give.
 
 | Target | Limit | 1.0 | 1.1 | 1.2 (937.5 MHz) | 1.4 | 1.5 (compact) | 1.6 |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Run, commit | - | R4, d7a32c3 | R6, 2677744 | R8, 2fb707e | R10, 87d3f93 | R12, bb9e433 | Y8, 3347234 (working tree); R13 not yet recorded |
-| Sign-off and release run (checks passed) | SIGNOFF PASS | PASS (29), RL1 PASS (30) | PASS (30), RL2 PASS (31) | PASS (29), RL3 PASS (30) | PASS (29), RL5 PASS (30) | PASS (29), RL9 PASS (30) | 29 passed, record check not yet written (Y8) |
+| Run, commit | - | R4, d7a32c3 | R6, 2677744 | R8, 2fb707e | R10, 87d3f93 | R12, bb9e433 | R13, 79342bf |
+| Sign-off and release run (checks passed) | SIGNOFF PASS | PASS (29), RL1 PASS (30) | PASS (30), RL2 PASS (31) | PASS (29), RL3 PASS (30) | PASS (29), RL5 PASS (30) | PASS (29), RL9 PASS (30) | PASS (29), RL12 PASS (30) |
 | Outline | 1.6:1 (1.5 and 1.6 at most 23,860 um2) | 207.36 by 129.6 um | as 1.0 | as 1.0 | as 1.0 | 193.536 by 120.96 um | as 1.5 |
 | Setup | 1.25 ns (1.2 at 1.0666 ns) | +77.3 ps | +77.3 ps | +47.5 ps | +48.4 ps | +43.0 ps | +43.4 ps |
 | Hold, functional and scan shift | met | +3.0 and +0.6 ps | +3.8 and +0.4 ps | +7.9 and +8.0 ps | +7.9 and +7.9 ps | +8.0 and +7.0 ps | +1.9 and +1.9 ps |
@@ -62,9 +62,6 @@ Runs R10 and R12 gave it the same verdict. The cell areas of releases 1.0 to 1.2
   open.
 - Hold at FF in release 1.5's scan shift is +7.0 ps, on a stream input port's path into the loader's skid
   buffer.
-- Release 1.6 is not yet signed off in a clean checkout: run R13 (`make signoff` with `--record`) has
-  not been recorded. Its build Y8 in the working tree passed 29 checks and every own check, failing only
-  the record check, which the first run with ``--record`` writes.
 - Hold at FF in release 1.6 is +1.9 ps in both modes, at an input of a read buffer's SRAM.
 - Release 1.6 tried one wider channel between its banks (28 um). Its trial Y9, each bank facing its own
   region, had larger timing margins but routed the rows above the cost table at 65.5%, over the 65% bar,
@@ -92,8 +89,8 @@ and 12.5 minutes at 82df002, with release 1.6's level added, while run R13 share
 `make signoff` builds every configuration from a clean checkout to GDS and runs the sign-off command and
 the project's own checks on each layout, then the unit tests and the release runs of releases 1.4, 1.5 and
 1.6.
-Every step runs, and the last line counts those that failed. Run R12 was made by
-`make signoff RUN_NAME=R12 SIGNOFF_FLAGS=--record THREADS=8`.
+Every step runs, and the last line counts those that failed. Run R13 was made by
+`make signoff RUN_NAME=R13 SIGNOFF_FLAGS=--record THREADS=8`.
 
 | Target | What it does |
 | --- | --- |
