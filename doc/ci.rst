@@ -93,6 +93,10 @@ of 20 minutes.
      - shared with run R13
      - 13.2 minutes
      - 11 passed, 0 failed
+   * - 707b75a
+     - idle
+     - 10.5 minutes
+     - 11 passed, 0 failed
 
 Every run was on a clean clone of the commit.
 

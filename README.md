@@ -83,7 +83,7 @@ Runs R10 and R12 gave it the same verdict. The cell areas of releases 1.0 to 1.2
 ## Building and testing
 
 The test command is `.ci/run`, which calls `make ci`. It took 12.1 minutes on an idle machine at 42c0343,
-and 12.5 minutes at 82df002, with release 1.6's level added, while run R13 shared the machine.
+and 10.5 minutes on an idle machine at 707b75a, with release 1.6's level added.
 [doc/ci.rst](doc/ci.rst) lists its steps and what it leaves to sign-off.
 
 `make signoff` builds every configuration from a clean checkout to GDS and runs the sign-off command and
