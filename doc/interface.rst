@@ -41,7 +41,8 @@ transferred word again.
      - 1
      - ``clk``
      - Toggles every ``clk`` cycle and is high in the cycle before a rising edge of ``axil_clk``. If it
-       stalls, ``axil_clk`` stops and core events can go uncounted
+       stays low, ``axil_clk`` stops, and if it stays high, ``axil_clk`` runs on at half the ``clk`` rate.
+       Either way core events can go uncounted
    * - ``s_axis_tdata``
      - in
      - 128
@@ -278,6 +279,9 @@ Malformed packets
 Every malformed packet sets the sticky error bit (STATUS[1]) and adds one to ERROR_COUNT. The loader
 drops its beats up to and including the beat with TLAST.
 
+The loader counts the error, and changes table-valid, when it reaches the packet, which can wait behind
+earlier pairs' cost lookups.
+
 .. list-table::
    :header-rows: 1
 
@@ -307,10 +311,11 @@ all 128 data beats have arrived with TLAST on the last one. It is cleared at pow
 core reset, so a core reset inside a table packet leaves it clear. The table's contents are kept through
 every reset.
 
-Each pair packet gives exactly one score word, and score words leave in the order of their pair packets.
-A table packet is held at its header (``s_axis_tready`` low) until every earlier pair has finished its
-cost lookups, and a pair's lookups start only after every earlier table packet has been written. A pair is
-therefore always scored with the last table that preceded it in the stream.
+Each pair packet gives exactly one score word, and score words leave in the order of their pair packets. A
+table packet is held at its header (the input buffer takes the header and at most the next beat, then
+``s_axis_tready`` is low) until every earlier pair has finished its cost lookups, and a pair's lookups start
+only after every earlier table packet has been written. A pair is therefore always scored with the last
+table that preceded it in the stream.
 
 Score output
 ------------
@@ -387,10 +392,10 @@ has cost lookups left, or a score entry is reserved for a word not yet transferr
 at which the last score word owed is transferred. It is also high while a malformed packet is dropped,
 and after a core reset inside a packet until the beat with TLAST has passed.
 
-ERROR_COUNT adds the errors of the loader (malformed packets) and of the sequencer (pairs scored without
-a valid table), and counts both when they fall in one cycle. RESET_COUNT does not count a core reset that
-begins while the register file is in reset, so it reads zero after power-on, whichever reset pin is
-released last.
+ERROR_COUNT adds the errors of the loader (malformed packets) and of the sequencer (pairs scored without a
+valid table), and counts both when they fall in one cycle. RESET_COUNT does not count a core reset that
+begins while the register file is in reset, so it reads zero after power-on, whichever reset pin is released
+last. RESET_COUNT takes each core reset within two ``axil_clk`` edges of the reset taking effect.
 
 .. list-table:: Access rules
    :header-rows: 1
@@ -414,10 +419,11 @@ An address is mapped only if it equals one of the seven offsets, so an unaligned
 is unmapped.
 
 One write and one read can be outstanding. A write needs its address and its data, which can arrive in
-either order or together, and the response follows both. The slave takes no new write address or data
-until the previous write response has been transferred, and no new read address until the previous read
-data has been transferred. Each core event (a score word transferred, an error) is counted exactly once
-although the register file samples on every second ``clk`` edge.
+either order or together, and the response follows both. The slave takes no new write address or data until
+the previous write response has been transferred, and no new read address until the previous read data has
+been transferred. A new write address or data, or a new read address, is taken one ``axil_clk`` edge after
+the previous response has been transferred at the earliest. Each core event (a score word transferred, an
+error) is counted exactly once although the register file samples on every second ``clk`` edge.
 
 A read samples its register at the second ``axil_clk`` edge after its address handshake (the value held
 just before that edge), and ``s_axil_rvalid`` rises at that edge. A write takes effect at the second
@@ -490,7 +496,8 @@ their order is free.
        port is blocked depends on the queue depth and is free
    * - ``enable`` cleared inside a packet
      - ``s_axis_tready`` falls and the packet stops where it is. It continues with its next beat when
-       ``enable`` is set again, and is not dropped. Pairs already loaded are scored
+       ``enable`` is set again, and is not dropped. Pairs already loaded are scored. ``s_axis_tready`` falls
+       within four ``clk`` edges of the write taking effect
    * - AXI4-Lite write and read of one register in one cycle
      - The read returns the value before the write
    * - Counter cleared by a write in the cycle of an increment
@@ -498,7 +505,8 @@ their order is free.
    * - Counter at all ones and an increment
      - It stays at all ones
    * - Error set by the core in the cycle of a W1C write
-     - The error bit stays set
+     - The error bit stays set. An error of a ``clk`` edge from H on, H being the write's later handshake,
+       stays set, and an earlier one is cleared, as for a counter clear
    * - Two core events in successive ``clk`` cycles
      - Both are counted. The counter may step by 2 between two reads
    * - Write address and write data in different cycles
@@ -541,8 +549,9 @@ Core reset alone
        and the beat after that is a header. Otherwise the first beat is a header. A beat presented in the
        first cycle after the reset ends is accepted as soon as ``s_axis_tready`` rises
 
-An interrupted table packet leaves table-valid clear, so pairs are scored 0xFFFF with the error bit until
-a whole table packet arrives.
+An interrupted table packet leaves table-valid clear, so pairs are scored 0xFFFF with the error bit until a
+whole table packet arrives. Whether a table packet whose last beat is transferred less than six ``clk``
+edges before a core reset takes effect is complete is free, and table-valid shows which.
 
 AXI4-Lite reset alone
 ~~~~~~~~~~~~~~~~~~~~~
@@ -570,7 +579,8 @@ AXI4-Lite reset alone
 Power-on
 ~~~~~~~~
 
-Power-on is both resets asserted together, each held for at least four cycles of its own clock.
-``axil_clk`` runs during the reset, because the divider takes no reset and locks to
-``axil_clk_phase`` within four ``clk`` cycles. Power-on also clears table-valid and the in-packet flag.
-No output is unknown once both synchronized resets have taken effect.
+Power-on is both resets asserted together, each held for at least four cycles of its own clock. ``axil_clk``
+runs during the reset, because the divider takes no reset and locks to ``axil_clk_phase`` within four
+``clk`` cycles. Power-on also clears table-valid and the in-packet flag. No output is unknown once both
+synchronized resets have taken effect, except ``m_score_data``, which is undefined while ``m_score_valid``
+is low.

@@ -1,7 +1,6 @@
-diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-21 11:38:40.878615604 +0000
-+++ b/doc/interface.rst	2026-12-21 11:38:41.484023549 +0000
-@@ -352,12 +352,12 @@
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -357,12 +357,12 @@
       - Fields
     * - 0x000
       - ID
@@ -17,7 +16,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x008
       - CONTROL
       - RW
-@@ -386,6 +386,27 @@
+@@ -391,6 +391,27 @@
  Every register resets to zero except ID and CONFIG, and table_valid and busy, which reflect the core.
  The counters are 32 bits wide and saturate at all ones.
  
@@ -45,7 +44,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  busy is a register on ``clk``. It is high while the loader holds or drops a packet, a pair is queued or
  has cost lookups left, or a score entry is reserved for a word not yet transferred. It rises at the first
  ``clk`` edge after the first beat of a packet is transferred and stays high without a gap up to the edge
-@@ -415,7 +436,7 @@
+@@ -420,7 +441,7 @@
     * - Write to a counter
       - OKAY. The counter clears if at least one strobe is set
     * - Write to ID or CONFIG
@@ -54,9 +53,9 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - Write to an unmapped address
       - SLVERR, ignored
  
-@@ -505,7 +526,8 @@
-      - ``s_axis_tready`` falls and the packet stops where it is. It continues with its next beat when
-        ``enable`` is set again, and is not dropped. Pairs already loaded are scored
+@@ -513,7 +534,8 @@
+        ``enable`` is set again, and is not dropped. Pairs already loaded are scored. ``s_axis_tready`` falls
+        within four ``clk`` edges of the write taking effect
     * - AXI4-Lite write and read of one register in one cycle
 -     - The read returns the value before the write, UNDERFLOW_COUNT included
 +     - The read returns the value before the write, UNDERFLOW_COUNT included. A write to ID or CONFIG

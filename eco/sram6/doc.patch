@@ -1,7 +1,6 @@
-diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -466,11 +466,10 @@
+@@ -473,11 +473,10 @@
       - 1
       - Entry e at word e, as in the table packet
     * - Boundary row
@@ -17,7 +16,6 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Where requests meet
  -------------------
-diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -116,7 +116,7 @@
@@ -29,7 +27,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
       - Every clock gate, synchronizer and SRAM is instantiated through a wrapper
  
  Schedule
-@@ -219,7 +219,7 @@
+@@ -223,7 +223,7 @@
  Memories
  --------
  
@@ -38,7 +36,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  "Memories". The read buffers and haplotype slots are used in turn by successive pairs. The sequencer returns
  a set with a one-cycle release pulse max(H + 2, 2N) cycles after the start of the last strip of the pair
  that used it, when that pair no longer reads it. The loader writes the set only after the release. Every
-@@ -236,6 +236,74 @@
+@@ -240,6 +240,74 @@
  macro's name, used only in simulation. Figures that rest on the platform's abstract SRAM views are
  estimates.
  
@@ -113,7 +111,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  Clocks
  ------
  
-@@ -273,7 +341,8 @@
+@@ -277,7 +345,8 @@
  
  Every clock gate is the RVT cell ``ICGx2_ASAP7_75t_R`` inside the ``clock_gate`` wrapper, the one RVT
  cell in the design, because the platform ships a simulation model for it. Besides the divider's gate, each
@@ -123,7 +121,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  Resets
  ------
-@@ -458,3 +527,12 @@
+@@ -462,3 +531,12 @@
  flow takes the frozen outline from its settings (``frozen_outline``) and no longer sizes it from the
  netlist. After the freeze, an RTL change needs a reason from a report, a review or a failing test, and the
  reason is recorded in the run records.
