@@ -550,8 +550,9 @@ Core reset alone
        first cycle after the reset ends is accepted as soon as ``s_axis_tready`` rises
 
 An interrupted table packet leaves table-valid clear, so pairs are scored 0xFFFF with the error bit until a
-whole table packet arrives. Whether a table packet whose last beat is transferred less than six ``clk``
-edges before a core reset takes effect is complete is free, and table-valid shows which.
+whole table packet arrives. A table packet that the loader holds when a core reset takes effect, wholly
+transferred or not, is interrupted too. Whether a table packet whose last beat is transferred less than six
+``clk`` edges before a core reset takes effect is complete is free, and table-valid shows which.
 
 AXI4-Lite reset alone
 ~~~~~~~~~~~~~~~~~~~~~
@@ -581,6 +582,7 @@ Power-on
 
 Power-on is both resets asserted together, each held for at least four cycles of its own clock. ``axil_clk``
 runs during the reset, because the divider takes no reset and locks to ``axil_clk_phase`` within four
-``clk`` cycles. Power-on also clears table-valid and the in-packet flag. No output is unknown once both
+``clk`` cycles. Power-on also clears table-valid and the in-packet flag. Resets that overlap, whichever
+began first, act as power-on, and the stream restarts with a header. No output is unknown once both
 synchronized resets have taken effect, except ``m_score_data``, which is undefined while ``m_score_valid``
 is low.

@@ -158,7 +158,7 @@
  
  Every clock gate is the RVT cell ``ICGx2_ASAP7_75t_R`` inside the ``clock_gate`` wrapper, the one RVT
  cell in the design, because the platform ships a simulation model for it. Besides the divider's gate, each
-@@ -459,12 +462,3 @@
+@@ -461,12 +464,3 @@
  flow takes the frozen outline from its settings (``frozen_outline``) and no longer sizes it from the
  netlist. After the freeze, an RTL change needs a reason from a report, a review or a failing test, and the
  reason is recorded in the run records.

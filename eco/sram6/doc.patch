@@ -121,7 +121,7 @@
  
  Resets
  ------
-@@ -462,3 +531,12 @@
+@@ -464,3 +533,12 @@
  flow takes the frozen outline from its settings (``frozen_outline``) and no longer sizes it from the
  netlist. After the freeze, an RTL change needs a reason from a report, a review or a failing test, and the
  reason is recorded in the run records.
