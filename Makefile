@@ -134,6 +134,7 @@ signoff-checks: $(FINAL_DEF) $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory pe-timing CHECK_CORNER=SS CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(SPEF_SS) || status=1; \
 	$(MAKE) --no-print-directory pe-timing CHECK_CORNER=FF CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(SPEF_FF) || status=1; \
 	$(MAKE) --no-print-directory clock-tree CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(SPEF_SS) || status=1; \
+	$(MAKE) --no-print-directory shift-timing CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(SPEF_FF) || status=1; \
 	$(MAKE) --no-print-directory pe-table CHECK_DEF=$(FINAL_DEF) CHECK_SPEF_SS=$(SPEF_SS) CHECK_SPEF_FF=$(SPEF_FF) \
 	  PE_TABLE_ORIGIN="$(PARASITICS_ORIGIN)" RUN_NAME="$(RUN_NAME)" || status=1; \
 	$(MAKE) --no-print-directory correlation CHECK_DEF=$(FINAL_DEF) CHECK_SPEF_SS=$(SPEF_SS) CHECK_SPEF_FF=$(SPEF_FF) \

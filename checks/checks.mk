@@ -17,7 +17,7 @@ expect = line=$$(grep -m1 -e '$(1)' $(2)) || { echo "FAIL $(3)"; exit 1; }; echo
 
 checks: scan-shift power-up power-up-netlist vt-share pe-timing clock-tree
 checks-selftest: scan-shift-selftest power-up-selftest vt-share-selftest pe-timing-selftest clock-tree-selftest \
-  correlation-selftest
+  correlation-selftest shift-timing-selftest
 
 # scan shift, which traces the chains and then shifts a pattern through all eight at 100 MHz
 SCAN_DIR := $(CHECKS_DIR)/scan
@@ -150,6 +150,32 @@ path-classes:
 	@mkdir -p $(TIMING_DIR)
 	@$(call layout_session,$(CHECK_DEF),$(CHECK_SDC),$(CHECK_CORNER),$(TIMING_DIR)/classes_$(CHECK_CORNER),,checks/path_classes.tcl)
 
+# shift hold over every register, scan_en's paths and the clock gates' test enables, in the open timer,
+# which leaves a register behind a clock gate untimed where its test enable is held at 1, as sign-off's does
+SHIFT_SDC ?= constraints/phmm_engine.shift.sdc
+SHIFT_SELFTEST_SDC := tests/cases/selftest/shift_scan_en_held.sdc
+
+open_session = rm -f $(4).rpt $(4).log; CHECK_DEF=$(1) CHECK_SDC=$(2) CHECK_CORNER=$(3) CHECK_SPEF=$(CHECK_SPEF) CHECK_REPORT=$(4).rpt \
+  SESSION_INPUTS_ONE_BY_ONE=0 CHECK_MACRO_MASTERS="$(CHECK_MACRO_MASTERS)" CHECK_MACRO_COUNT=$(CHECK_MACRO_COUNT) \
+  $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit $(5) > $(4).log 2>&1; status=$$?; \
+  if [ -s $(4).rpt ]; then cat $(4).rpt; else grep -iE "error|fail" $(4).log | head -5; fi; \
+  if [ $$status -ne 0 ]; then echo "FAIL $(notdir $(5)) exited with $$status ($(4).log)"; fi; exit $$status
+
+shift-timing:
+	@$(call need,$(CHECK_DEF))
+	@test -n "$(OPENROAD)" || { echo "FAIL OPENROAD is not set: tools/tools.mk names the open layout tool"; exit 1; }
+	@mkdir -p $(TIMING_DIR)
+	@$(call open_session,$(CHECK_DEF),$(SHIFT_SDC),FF,$(TIMING_DIR)/shift_FF,checks/shift_timing.tcl)
+
+shift-timing-selftest:
+	@$(call need,$(CHECK_DEF))
+	@test -n "$(OPENROAD)" || { echo "FAIL OPENROAD is not set: tools/tools.mk names the open layout tool"; exit 1; }
+	@mkdir -p $(TIMING_DIR)/selftest
+	@if ( $(call open_session,$(CHECK_DEF),$(SHIFT_SELFTEST_SDC),FF,$(TIMING_DIR)/selftest/shift_held,checks/shift_timing.tcl) ) \
+	  > /dev/null; then echo "FAIL shift timing passed with scan_en held at 1"; exit 1; fi
+	@$(call expect,registers behind clock gates have no hold check,$(TIMING_DIR)/selftest/shift_held.rpt,the untimed registers went unseen)
+	@echo "shift timing selftest: pass"
+
 pe-timing-selftest:
 	@$(call need,$(CHECK_DEF))
 	@mkdir -p $(TIMING_DIR)/selftest
@@ -242,7 +268,7 @@ clock-tree-selftest:
 	@$(call expect,skew .* is over 1 ps,$(TIMING_DIR)/selftest/clock_tight.rpt,the skew went unseen)
 	@echo "clock tree selftest: pass"
 
-.PHONY: path-classes checks checks-selftest scan-shift scan-shift-selftest power-up power-up-netlist power-up-selftest \
+.PHONY: path-classes shift-timing shift-timing-selftest checks checks-selftest scan-shift scan-shift-selftest power-up power-up-netlist power-up-selftest \
   vt-share vt-share-selftest pe-timing pe-timing-selftest pe-table correlation correlation-selftest clock-tree clock-tree-selftest
 
 .DEFAULT_GOAL := $(checks_default_goal)

@@ -83,6 +83,21 @@ proc read_parasitics {} {
   return "estimated from placement"
 }
 
+# with a routed layout, parasitics go ahead of the constraints, as at sign-off,
+# because the port budgets count from the clock arrival of the tree
+proc read_timing {} {
+  set parasitics [read_parasitics]
+  set ::clock_mode [expr {$::spef_file eq "none" ? "ideal" : "propagated"}]
+  if {$::clock_mode eq "propagated"} {
+    set ::clock_tree_built 1
+  }
+  read_sdc $::sdc_file
+  if {$::clock_mode eq "propagated"} {
+    set_propagated_clock [all_clocks]
+  }
+  return $parasitics
+}
+
 # failures go last, ahead of the verdict
 proc write_lines {lines} {
   set lines [concat [lrange $lines 0 end-1] $::failure_lines [lrange $lines end end]]

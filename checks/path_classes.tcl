@@ -1,16 +1,6 @@
 source [file join [file dirname [info script]] layout_session.tcl]
 
-# with a routed layout, parasitics go ahead of the constraints, as at sign-off,
-# because the port budgets count from the clock arrival of the tree
-set parasitics [read_parasitics]
-set clock_mode [expr {$spef_file eq "none" ? "ideal" : "propagated"}]
-if {$clock_mode eq "propagated"} {
-  set ::clock_tree_built 1
-}
-read_sdc $sdc_file
-if {$clock_mode eq "propagated"} {
-  set_propagated_clock [all_clocks]
-}
+set parasitics [read_timing]
 set delay [expr {$corner eq "SS" ? "max" : "min"}]
 set check [expr {$delay eq "max" ? "setup" : "hold"}]
 

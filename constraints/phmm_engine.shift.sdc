@@ -20,12 +20,10 @@ set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# shift mode, so every flop takes its scan input and every clock gate is open
-# OpenSTA passes no rising edge through a clock gate whose SE is held at 1, and leaves the registers behind
-# it untimed. A flow that repairs shift hold sets SCAN_EN_FREE in its environment to time both arms instead.
-if {![info exists ::env(SCAN_EN_FREE)]} {
-  set_case_analysis 1 [get_ports scan_en]
-}
+# shift mode
+# scan_en is left free rather than held at 1. The timer passes no rising edge through a clock gate whose
+# test enable is held at 1, which would leave every register behind a gate untimed, and the paths from
+# scan_en to the scan and test enables are timed only while it switches.
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

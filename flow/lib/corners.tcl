@@ -90,11 +90,9 @@ proc read_mode_constraints {mode file} {
 }
 
 # shift mode is timed beside the functional one, because its hold checks on
-# scan_en and the reset inputs exist in no other mode. scan_en is left free
-# in it so that the registers behind the clock gates stay timed.
+# scan_en and the reset inputs exist in no other mode
 proc read_closing_constraints {} {
   read_mode_constraints func $::sdc_file
-  set ::env(SCAN_EN_FREE) 1
   read_mode_constraints shift $::shift_sdc_file
 }
 
