@@ -61,17 +61,23 @@ scan-shift-selftest:
 	@$(call expect,FAIL chain .* pattern,$(SCAN_DIR)/stuck/shift.rpt,the shift missed the stuck flop)
 	@echo "scan shift selftest: pass"
 
-# power-up in four states, on the RTL and on a netlist
+# power-up in four states, on the RTL and on a netlist. The second run (+minimum, minimum.log) holds rst_n
+# for four cycles only, and repeats that power-up from the states that traffic and the divider phase leave.
 POWER_UP_DIR := $(CHECKS_DIR)/power_up
 POWER_UP_NETLIST ?= $(SYNTH_NETLIST)
 POWER_UP_TB ?= tb/power_up_tb.sv
 POWER_UP_NETLIST_DIR = $(POWER_UP_DIR)/$(basename $(notdir $(POWER_UP_NETLIST)))
 
-power_up = rm -rf $(2) && mkdir -p $(2); \
-  $(call sim_run,power_up_tb,$(1) $(POWER_UP_TB),$(2),1ns/1ps) < /dev/null > $(2)/sim.log 2>&1; simulation=$$?; \
-  grep -E "known from|^read|resets released|power-up FAIL|POWER UP" $(2)/sim.log | head -40; \
-  if [ $$simulation -eq 0 ] && grep -q "^POWER UP PASS" $(2)/sim.log && ! grep -q "power-up FAIL" $(2)/sim.log; \
-  then echo "power-up: pass"; else echo "power-up: FAIL ($(2)/sim.log)"; exit 1; fi
+power_up_run = $(call sim_run,power_up_tb,$(1) $(POWER_UP_TB) $(3),$(2),1ns/1ps) < /dev/null > $(2)/$(4).log 2>&1; \
+  simulation=$$?; \
+  grep -E "known from|^read|resets released|power-up from|power-up FAIL|POWER UP" $(2)/$(4).log | head -80; \
+  if [ $$simulation -eq 0 ] && grep -q "^POWER UP PASS" $(2)/$(4).log && ! grep -q "power-up FAIL" $(2)/$(4).log; \
+  then echo "power-up $(4): pass"; else echo "power-up $(4): FAIL ($(2)/$(4).log)"; status=1; fi
+
+power_up = rm -rf $(2) && mkdir -p $(2); status=0; \
+  $(call power_up_run,$(1),$(2),,sim); \
+  $(call power_up_run,$(1),$(2),+minimum,minimum); \
+  if [ $$status -eq 0 ]; then echo "power-up: pass"; else echo "power-up: FAIL"; exit 1; fi
 
 power-up:
 	@$(call power_up,$(SIM_RTL),$(POWER_UP_DIR)/rtl)

@@ -45,7 +45,9 @@
       "+test=registers",
       "+test=edges",
       "+test=output_block",
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset_table",
+      "+test=power_on_minimum"
     ]
   },
   "spec": "doc/specification.rst",

@@ -61,7 +61,9 @@
       "+test=registers",
       "+test=edges",
       "+test=workload",
-      "+test=underflow"
+      "+test=underflow",
+      "+test=core_reset_table",
+      "+test=power_on_minimum"
     ]
   },
   "spec": "build/eco1/src/doc/specification.rst",
