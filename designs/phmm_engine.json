@@ -40,14 +40,12 @@
       "+test=backpressure",
       "+test=table_reload",
       "+test=malformed",
-      "+test=core_reset",
-      "+test=axil_reset",
+      "+test=core_reset +then=core_reset_table",
+      "+test=axil_reset +then=power_on_minimum",
       "+test=registers",
       "+test=edges",
       "+test=output_block",
-      "+test=workload",
-      "+test=core_reset_table",
-      "+test=power_on_minimum"
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",

@@ -56,14 +56,12 @@
       "+test=backpressure",
       "+test=table_reload",
       "+test=malformed",
-      "+test=core_reset",
-      "+test=axil_reset",
+      "+test=core_reset +then=core_reset_table",
+      "+test=axil_reset +then=power_on_minimum",
       "+test=registers",
       "+test=edges",
       "+test=workload",
-      "+test=underflow",
-      "+test=core_reset_table",
-      "+test=power_on_minimum"
+      "+test=underflow"
     ]
   },
   "spec": "build/eco1/src/doc/specification.rst",

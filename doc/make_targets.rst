@@ -17,7 +17,7 @@ Release 1.0 and the whole project
    * - ``make ci``
      - the continuous-integration steps, each run even after a failure, with a last line that counts them (``doc/ci.rst``)
    * - ``make bench``
-     - all fourteen testbench runs in the simulator
+     - all twelve testbench runs in the simulator
    * - ``make synth``
      - synthesis at the slow corner into ``build/synth/``
    * - ``make sizing``
@@ -63,7 +63,7 @@ Release 1.1
    * - ``make eco-source``
      - the 1.1 copy of the sources, with the patches of ``eco/eco1``, in ``build/eco1/src/``
    * - ``make eco-bench``
-     - all fourteen testbench runs of release 1.1 in the simulator
+     - all twelve testbench runs of release 1.1 in the simulator
    * - ``make eco-layout``
      - the ECO of release 1.1 on release 1.0's final database, its views and pictures, into ``build/eco1/``
    * - ``make eco-signoff``
@@ -107,7 +107,7 @@ Release 1.3
    * - ``make eco2-source``
      - the 1.3 copy of the sources, release 1.1's with the patches of ``eco/eco2``, in ``build/g7500_eco2/src/``
    * - ``make eco2-bench``
-     - all fourteen testbench runs of release 1.3 in the simulator
+     - all twelve testbench runs of release 1.3 in the simulator
    * - ``make eco2-plan``
      - the patch plan on the grade's final netlist and its proof against the 1.3 synthesis
    * - ``make eco2-layout``

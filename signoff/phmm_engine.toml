@@ -65,7 +65,7 @@ fails = "bench:run/test=edges"
 [[fault]]
 name = "r5_in_packet_reset"
 patch = "tests/cases/faults/r5_in_packet_reset.patch"
-fails = "bench:run/test=core_reset"
+fails = "bench:run/test=core_reset,then=core_reset_table"
 
 [[fault]]
 name = "r6_divider_reset"
@@ -75,7 +75,7 @@ fails = "bench:run/test=registers"
 [[fault]]
 name = "s1_table_valid_kept"
 patch = "tests/cases/faults/s1_table_valid_kept.patch"
-fails = "bench:run/test=core_reset"
+fails = "bench:run/test=core_reset,then=core_reset_table"
 
 [[fault]]
 name = "s2_unreserved_score"
@@ -85,4 +85,4 @@ fails = "bench:run/test=output_block"
 [[fault]]
 name = "s3_raw_pin_gate"
 patch = "tests/cases/faults/s3_raw_pin_gate.patch"
-fails = "bench:run/test=axil_reset"
+fails = "bench:run/test=axil_reset,then=power_on_minimum"

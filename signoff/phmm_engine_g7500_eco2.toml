@@ -112,11 +112,11 @@ fails = "bench:run/test=registers"
 [[fault]]
 name = "f6_read_only_after_first_write"
 patch = "eco/eco2/faults/f6_read_only_after_first_write.patch"
-fails = "bench:run/test=axil_reset"
+fails = "bench:run/test=axil_reset,then=power_on_minimum"
 
 # the checks of a write cut by an AXI4-Lite reset (review row C3): a pending answer to a write to a
 # read-only register must be abandoned, not given after the reset
 [[fault]]
 name = "f7_response_kept_over_reset"
 patch = "eco/eco2/faults/f7_response_kept_over_reset.patch"
-fails = "bench:run/test=axil_reset"
+fails = "bench:run/test=axil_reset,then=power_on_minimum"

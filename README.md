@@ -94,7 +94,7 @@ Every step runs, and the last line counts those that failed. Run R13 was made by
 
 | Target | What it does |
 | --- | --- |
-| `make bench` | all fourteen testbench runs in the simulator |
+| `make bench` | all twelve testbench runs in the simulator |
 | `make synth` | synthesis at the slow corner into `build/synth/` |
 | `make place` | floorplan, power grid, placement and scan stitching into `build/layout/` |
 | `make final` | clock tree, routing, extraction, the GDS and the pictures into `build/layout/` |
