@@ -122,7 +122,8 @@ eco2-plan-selftest: $(ECO2_PLAN_DIR)/proof.log
 	  --def $(ECO2_START_DEF) --lef $(ECO2_LEFS) --liberty $(EQ_LIBS) --tcl $(ECO2_SELFTEST_DIR)/plan.tcl \
 	  --nets $(ECO2_SELFTEST_DIR)/nets.txt --used $(ECO2_SELFTEST_DIR)/used.txt --report $(ECO2_SELFTEST_DIR)/alias.rpt \
 	  > /dev/null 2>&1; then echo "FAIL the plan accepted a CONFIG decode claimed at 0x024"; exit 1; fi
-	@grep -m1 "^FAIL _047773_" $(ECO2_SELFTEST_DIR)/alias.rpt | sed 's/^/  caught: /'
+	@grep -m1 "^FAIL _010164_" $(ECO2_SELFTEST_DIR)/alias.rpt | sed 's/^/  caught: /' | grep . \
+	  || { echo "FAIL no net check failure for the CONFIG decode"; exit 1; }
 	@echo "patch plan selftest: pass"
 
 # the patch nets are routed in a scratch session with every other net held,
