@@ -127,6 +127,10 @@ eco-signoff: eco-layout
 eco-checks:
 	@$(eco_make) signoff-checks RUN_NAME="$(RUN_NAME)"
 
+# the frozen check's list of the gates that the eco removed, for signoff/phmm_engine_eco1.toml
+eco-frozen-list: eco-layout
+	@python3 flow/lib/eco_removed.py --start $(FINAL_DEF) --final $(ECO_LAYOUT_DIR)/phmm_engine.final.def
+
 eco-release: eco-layout
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --release --out build/signoff/release_$(ECO_NAME)
 
@@ -137,6 +141,6 @@ eco-bench: $(ECO_SRC)/.patched
 clean-eco:
 	rm -rf $(ECO_DIR) $(ECO_SIGNOFF_OUT)
 
-.PHONY: eco-source eco-synth eco-plan eco-layout eco-signoff eco-checks eco-release eco-bench clean-eco
+.PHONY: eco-source eco-synth eco-plan eco-layout eco-signoff eco-checks eco-frozen-list eco-release eco-bench clean-eco
 
 .DEFAULT_GOAL := $(eco_default_goal)
