@@ -59,7 +59,7 @@ set array_placed_growth 1.03
 set region_placed_growth 1.0
 set region_least_area 100
 # a table of place_pin commands whose order along each edge the pins keep
-set pin_order_reference {}
+set pin_order_reference flow/phmm_engine/pins_release_1_0.tcl
 set aspect_ratio 1.6
 set aspect_tolerance 0.001
 set core_margin_y 0.27
@@ -143,8 +143,9 @@ set south_ports {scan_*}
 set corner_ports {clk rst_n axil_clk_phase}
 set corner_pin_span 12.0
 
-# a grade that must fit another's pins places them from a table of place_pin commands
-set pin_placement ""
+# the pins come from a table of place_pin commands, release 1.0's as its first layout placed them, so
+# that every later layout of the engine keeps the chip top's pins
+set pin_placement $flow_dir/phmm_engine/pins_release_1_0.tcl
 
 # routing; M1 is left to the cells' own pins, and M8 and M9 to the power mesh
 set signal_layers M2-M7
