@@ -10,7 +10,10 @@ Views
 -----
 
 ``make views`` builds the hand-off views from the routed database into ``build/views/``. None of them is
-committed, and every one is rebuilt from the repository. The views of release 1.0 come from run R4
+committed, and every one is rebuilt from the repository. From commit 96fa85b on, the views carry the loader
+repair and keep release 1.0's outline and pins, but no run has signed them off yet, and every figure
+below is that of the run it names, before the repair. A top must not take views of the new layouts
+until a run signs them off. The views of release 1.0 come from run R4
 (commit d7a32c3), whose sign-off ended in SIGNOFF PASS. ``make view-check`` reads them back as the chip top
 will (see "Views checked at a top" below).
 

@@ -43,6 +43,14 @@ recorded in ``runs/``.
      - release 1.5 with each boundary bank in one 256x256 SRAM, six SRAMs
      - PASS (R13, RL12)
 
+The loader repair (interface, sections "Core reset alone" and "Power-on") and the shift constraints that
+leave ``scan_en`` free apply to every release, so every release is laid out again from commit 96fa85b on.
+No run has signed those layouts off yet (``runs/r14_signoff.rst``), so the verdicts and figures below
+are those of the layouts before the repair, which do not carry it. Release 1.3's patch plan on the new
+release 1.2 layout takes both spares of kit 4 and re-drives pin A1 of the AOI21 in front of the write
+response's error term, with 10 nets rerouted; the plan of the earlier layout is
+``eco/eco2/spare_patch_r8.json``.
+
 Release 1.0
 -----------
 

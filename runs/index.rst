@@ -80,8 +80,14 @@ R13   79342bf   1.0 to 1.6, clean       1.6 PASS            +43.4     0        +
 RL10  79342bf   R13's build, 1.4        release, PASS       +48.4     0        +7.9       0         0      7,505      50,627
 RL11  79342bf   R13's build, 1.5        release, PASS       +43.0     0        +7.0       0         0      7,444      49,606
 RL12  79342bf   R13's build, 1.6        release, PASS       +43.4     0        +1.9       0         0      7,515      50,277
+T1    f4a806f   1.0, tree, placed pins  timing, own checks  +64.7     0        +0.2       0         -      -          54,108
+T2    f4a806f   1.1 to 1.6, tree        timing              +27.8     0        +0.3       0         -      -          -
+R14   972e66c   1.0 to 1.6, clean       stopped, step 3     +64.7     0        +0.2       0         0      7,824      54,108
+T3    5ddba14   1.0, tree, pin table    timing              +60.3     0        +3.6       0         -      -          -
 ====  ========  ======================  ==================  ========  =======  =========  ========  =====  =========  ======
 
+T1 to T3 and R14 are the loader repair's (``r14_signoff.rst``). T2's WNS and hold are the worst over
+releases 1.1, 1.2, 1.4, 1.5 and 1.6, and R14's row gives release 1.0's sign-off before the run was stopped.
 S1 and P1 ran on RTL that had not landed yet, so they name no commit; S1's row gives its N = 16 figures.
 From R1 on, WNS, TNS and hold are the sign-off command's, with extracted parasitics and the built clock
 tree, and DRC counts markers beyond a stock block's. Hold in P2 is the worst neighbour hop at FF with parasitics estimated from placement and an ideal clock.

@@ -59,7 +59,7 @@ reason = "both resets are asynchronous at their pins and pass a two-flop synchro
 start = "build/g7500/layout/phmm_engine.final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V0", "M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 1.3 is a metal-only eco of the 937.5 MHz grade on its spare cells: two spare gates are rewired and 11 nets routed again between M2 and M4, so cells, clock tree, pins, M1 and the masks from V4 up are release 1.2's"
+reason = "release 1.3 is a metal-only eco of the 937.5 MHz grade on its spare cells: two spare gates are rewired and 10 nets routed again between M2 and M4, so cells, clock tree, pins, M1 and the masks from V4 up are release 1.2's"
 
 # bounds of the patch, derived in runs/k1_metal_eco.rst: 2 new output nets, 6 reused input nets,
 # 1 net that only loses a load, and the tie nets of the 2 kits used

@@ -21,6 +21,13 @@ figures and caveats, are in [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
+The loader repair (a core reset that discards a held table header clears table-valid, and a power-on
+at the stated minimum clears the in-packet flag and table-valid) and the shift constraints that leave
+`scan_en` free change every release's RTL or sign-off, so every release is laid out again from commit
+96fa85b on. The new layouts are not signed off yet: run R14, the first `make signoff` of them, was
+stopped (`runs/r14_signoff.rst`). Until a run signs them off, the table below gives the figures of the
+layouts that were last signed off, before the repair, and those layouts and their views do not carry it.
+
 Each column gives the figures of the run and commit named in its first row. Timing is in sign-off at SS
 with 5% OCV, 38 ps setup and 8 ps hold uncertainty, and hold is given at FF. A dash marks a figure that the
 release's notes do not give.
@@ -57,6 +64,22 @@ Runs R10 and R12 gave it the same verdict. The cell areas of releases 1.0 to 1.2
 
 ## Open items
 
+- No release is signed off with the loader repair. R14 was stopped after three faults of the
+  project's own files showed up (the bench's divided-edge count at power-on, release 1.1's frozen list
+  and release 1.0's pins), each mended since, and no whole run of `make signoff` has been made at
+  96fa85b or later. The working tree's layouts of 5ddba14 give setup +60.3 ps and hold +3.6 ps for
+  release 1.0 in sign-off's timing (both modes at FF), and releases 1.2, 1.4, 1.5 and 1.6 pass sign-off's timing
+  with scan_en free (`runs/r14_signoff.rst`); the other checks were not run on them.
+- On the first trial layout of release 1.0 (pins from the pin placer, since replaced), two own checks
+  missed: the correlation of the flow with sign-off by 8.3 and 9.9 ps on two setup endpoints (the flow
+  pessimistic, from the router's timing of inputs that carry one signal, which releases 1.0 to 1.4 keep)
+  and the view check's path through `s_axis_tdata[0]`, 9.35 ps apart at SS (the timing model
+  pessimistic). Neither was run again on the current layouts.
+- Release 1.3's patch plan on the new release 1.2 layout re-drives a different pin on the write side (an
+  AOI21 one gate before the response register) and uses both spares of kit 4, 10 nets rerouted. The plan
+  names numbered nets of that synthesis, so any change to its inputs needs a new plan. The plan of the
+  earlier layout is kept as `eco/eco2/spare_patch_r8.json`, outside the build and CI, and runs at
+  commit e37c6d9.
 - Release 1.3 is OPEN on its one `tool:` row. The sign-off command's frozen check fails its M1 item on
   every new V1 via, and `make eco2-masks` stands in for it. Its release run cannot pass while the row is
   open.
