@@ -84,6 +84,7 @@ T1    f4a806f   1.0, tree, placed pins  timing, own checks  +64.7     0        +
 T2    f4a806f   1.1 to 1.6, tree        timing              +27.8     0        +0.3       0         -      -          -
 R14   972e66c   1.0 to 1.6, clean       stopped, step 3     +64.7     0        +0.2       0         0      7,824      54,108
 T3    5ddba14   1.0, tree, pin table    timing              +60.3     0        +3.6       0         -      -          -
+W1    5ddba14   1.0, tree, pin table    sign-off, 29 pass   +60.3     0        +3.6       0         0      7,787      53,426
 ====  ========  ======================  ==================  ========  =======  =========  ========  =====  =========  ======
 
 T1 to T3 and R14 are the loader repair's (``r14_signoff.rst``). T2's WNS and hold are the worst over

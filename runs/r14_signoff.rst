@@ -84,5 +84,25 @@ from ``s_axis_tdata[0]`` to ``table_valid_q`` 342.80 ps at the top against 352.1
 (4.89 ps apart at FF), over its 3 ps tolerance, the timing model pessimistic. Its endpoint is the new
 table-valid clear, behind three hold buffers at the port.
 
+W1
+--
+
+W1 was ``signoff run signoff/phmm_engine.toml -j 8`` on release 1.0's layout in the working tree at 5ddba14,
+with no file changed, not in a clean clone and without ``--record``. It ended ``SIGNOFF FAIL phmm_engine:
+29 passed; failed: record``. Only the record check failed, because ``runs/signoff.csv`` still holds R4's
+figures of the layout before the repair:
+
+.. code-block:: text
+
+   fail timed_endpoints: 48004, recorded as 38694 (within 774)
+   fail exceptions: 3, recorded as 4 (within 0.02)
+   fail excepted_endpoints: 6, recorded as 4 (within 0.02)
+   fail wire_length_um: 3.3482e+05, recorded as 3.102e+05 (within 6.2e+03)
+
+Every other check passed: setup +60.3 ps at SS, hold +3.6 ps at FF in both modes, clock skew 58.8 ps,
+clock-pin slew 41.1 ps, 53,426 placed cells, 7,786.7 um2 of cells, 54.977 mW on the workload, static IR
+drop 0.92%, no DRC marker beyond a stock block's, gate simulation 24 of 24, mutants 100% and 100%. W1 signs
+nothing off; a ``--record`` run in a clean clone must.
+
 Not run: a whole sign-off of any release at 96fa85b or later in a clean clone, the own checks on the
 current layouts, the release runs, and sign-off's timing of release 1.1 and 1.3 on the current layouts.

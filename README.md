@@ -69,7 +69,8 @@ Runs R10 and R12 gave it the same verdict. The cell areas of releases 1.0 to 1.2
   and release 1.0's pins), each mended since, and no whole run of `make signoff` has been made at
   96fa85b or later. The working tree's layouts of 5ddba14 give setup +60.3 ps and hold +3.6 ps for
   release 1.0 in sign-off's timing (both modes at FF), and releases 1.2, 1.4, 1.5 and 1.6 pass sign-off's timing
-  with scan_en free (`runs/r14_signoff.rst`); the other checks were not run on them.
+  with scan_en free (`runs/r14_signoff.rst`). Release 1.0's whole sign-off in the working tree at 5ddba14
+  (W1) passed every check but the record check, whose records are R4's. No other release had a whole run.
 - On the first trial layout of release 1.0 (pins from the pin placer, since replaced), two own checks
   missed: the correlation of the flow with sign-off by 8.3 and 9.9 ps on two setup endpoints (the flow
   pessimistic, from the router's timing of inputs that carry one signal, which releases 1.0 to 1.4 keep)
