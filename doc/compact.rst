@@ -147,5 +147,6 @@ that the correlation compares 6.6 and 6.9 ps below sign-off, against its 5 ps to
 ``runs/c2_joint_inputs.rst``). With the setting, every layout stage, the hand-off views and the own
 checks' timing sessions time such inputs one by one, as sign-off does, so the layout is closed against the
 timing that signs it off. Releases 1.0 to 1.4 keep the router's default, with which they were built and
-which passed their correlation, so they rebuild byte for byte. ``tools/README.rst`` names the router's own
+which passed their correlation, so they rebuild byte for byte; from the loader repair on, their hand-off
+timing models are written with the inputs timed one by one (``doc/integration.rst``). ``tools/README.rst`` names the router's own
 command behind the setting.

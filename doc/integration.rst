@@ -460,10 +460,13 @@ the smaller rows: 65 kits, every PE and unit holding some (the spare-cell check 
 release, the 5% derate belongs at the top for the clock-to-output arcs (section "Views" above). The
 netlist, GDS, SPEF and timing models are new files under the names of release 1.0's and must not be mixed
 with another release's.
-Release 1.5's timing models were written, and its layout closed, with the router's timer timing the inputs
-of a gate that carry one signal one by one, as the sign-off command's timer does (``doc/compact.rst``,
-section "Timing model"); those of releases 1.0 to 1.4 were written with the router's default, which adds a
-few ps where such inputs switch together.
+Release 1.5's layout was closed with the router's timer timing the inputs of a gate that carry one signal
+one by one, as the sign-off command's timer does (``doc/compact.rst``, section "Timing model"); releases
+1.0 to 1.4 keep the router's default, which adds a few ps where such inputs switch together. From the
+loader repair on, every release's timing models are written with such inputs timed one by one, as a top's
+timer times them: with the default, release 1.0's model of ``s_axis_tdata[0]``, whose path now ends at the
+table-valid clear, was 9.8 ps pessimistic at SS and 5.1 ps at FF against the block (view check, working
+tree at ae382ef), and with the setting it agrees within 0.6 ps.
 
 Release 1.6
 -----------

@@ -34,6 +34,12 @@ if {[setting VIEW_KIND timing] eq "constraints"} {
   exit 0
 }
 
+# a chip top's timer times the inputs of a gate that carry one signal one by
+# one, as sign-off does, so the timing models are written that way whatever the
+# layout's own setting (setup.tcl): with the layout's timing of releases 1.0 to
+# 1.4, the model of s_axis_tdata[0] was 9.8 ps pessimistic at SS (view check)
+set inputs_one_by_one 1
+
 # with both corners loaded the fast view takes figures of the slow corner (its
 # minimum period on R2's database), so a session loads one corner.
 # VIEW_LOADED_CORNERS loads more only for the view check's self-test.
