@@ -290,6 +290,10 @@ def liberty_figures(path):
     return figures, period
 
 
+# the largest share of the SS view's minimum period that the FF view's may reach
+FAST_PERIOD_SHARE = 0.9
+
+
 def compare_corners(views):
     paths = {corner: os.path.join(views, f"{DESIGN}.{corner}.lib") for corner in CORNERS}
     missing = [path for path in paths.values() if not os.path.isfile(path)]
@@ -314,9 +318,11 @@ def compare_corners(views):
                         f"such as {same_clocked[0][0]}")
     if slow_period is None or fast_period is None:
         problems.append("no minimum period of the clock pin")
-    elif fast_period >= slow_period:
-        problems.append(f"the FF view's minimum period {fast_period:.2f} ps is not below the SS view's {slow_period:.2f} ps, "
-                        "as in a view written with both corners loaded")
+    elif fast_period > FAST_PERIOD_SHARE * slow_period:
+        # FF gives about 0.56 of SS's period; a view written with both corners loaded kept SS's period
+        # within 0.3 ps though its hold and clock-to-output figures were FF's (inputs timed one by one)
+        problems.append(f"the FF view's minimum period {fast_period:.2f} ps is not {100 * (1 - FAST_PERIOD_SHARE):.0f}% or more "
+                        f"below the SS view's {slow_period:.2f} ps, as in a view written with both corners loaded")
     if problems:
         return False, "; ".join(problems)
     # the delay at the smallest slew and load, of the earlier of each output's groups

@@ -97,6 +97,7 @@ view-check-selftest:
 	@if [ -f $(VIEW_CHECK_DB)/$(VIEWS_STAGE).odb ] && [ -f $(VIEWS_DIR)/phmm_engine.views.sdc ] && [ -n "$(PNR_TOOL)" ]; then \
 	  echo "view check selftest: an FF view written with both corners loaded, from $(VIEW_CHECK_DB)/$(VIEWS_STAGE).odb"; \
 	  LAYOUT_DIR=$(VIEW_CHECK_DB) FUNC_SDC=$(abspath $(VIEWS_DIR)/phmm_engine.views.sdc) LAYOUT_THREADS=$(THREADS) \
+	    TIMER_HOOK=$(if $(TIMER_HOOK),$(abspath $(TIMER_HOOK))) \
 	    VIEWS_STAGE=$(VIEWS_STAGE) VIEW_CORNER=fast VIEW_LOADED_CORNERS="$(VIEW_CHECK_CORNERS)" \
 	    VIEWS_DIR=$(VIEW_SELFTEST_DIR)/both_corners/views $(PNR_TOOL) -exit flow/phmm_engine/views.tcl \
 	    > $(VIEW_SELFTEST_DIR)/both_corners.views.log 2>&1 \
