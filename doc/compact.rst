@@ -146,7 +146,8 @@ On release 1.5's first layout (run R11) that delay, up to 7.85 ps on one arc, pu
 that the correlation compares 6.6 and 6.9 ps below sign-off, against its 5 ps tolerance (run C2 in
 ``runs/c2_joint_inputs.rst``). With the setting, every layout stage, the hand-off views and the own
 checks' timing sessions time such inputs one by one, as sign-off does, so the layout is closed against the
-timing that signs it off. Releases 1.0 to 1.4 keep the router's default, with which they were built and
-which passed their correlation, so they rebuild byte for byte; from the loader repair on, their hand-off
-timing models are written with the inputs timed one by one (``doc/integration.rst``). ``tools/README.rst`` names the router's own
+timing that signs it off. Releases 1.0 to 1.4 kept the router's default, with which they were built and
+which passed their correlation. From the loader repair on, release 1.4 sets it too (its new synthesis put the
+flow 8.0 ps below sign-off on a delete path with the default), releases 1.0 to 1.3 keep the default, and every
+release's hand-off timing models are written with the inputs timed one by one (``doc/integration.rst``). ``tools/README.rst`` names the router's own
 command behind the setting.

@@ -460,9 +460,10 @@ the smaller rows: 65 kits, every PE and unit holding some (the spare-cell check 
 release, the 5% derate belongs at the top for the clock-to-output arcs (section "Views" above). The
 netlist, GDS, SPEF and timing models are new files under the names of release 1.0's and must not be mixed
 with another release's.
-Release 1.5's layout was closed with the router's timer timing the inputs of a gate that carry one signal
-one by one, as the sign-off command's timer does (``doc/compact.rst``, section "Timing model"); releases
-1.0 to 1.4 keep the router's default, which adds a few ps where such inputs switch together. From the
+Releases 1.4 to 1.6 are closed with the router's timer timing the inputs of a gate that carry one signal
+one by one, as the sign-off command's timer does (``doc/compact.rst``, section "Timing model"; release 1.4
+from the loader repair on); releases 1.0 to 1.3 keep the router's default, which adds a few ps where such
+inputs switch together. From the
 loader repair on, every release's timing models are written with such inputs timed one by one, as a top's
 timer times them: with the default, release 1.0's model of ``s_axis_tdata[0]``, whose path now ends at the
 table-valid clear, was 9.8 ps pessimistic at SS and 5.1 ps at FF against the block (view check, working

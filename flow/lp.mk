@@ -18,6 +18,8 @@ LP_VIEWS_DIR = $(LP_DIR)/views
 LP_SIGNOFF_OUT = build/signoff/phmm_engine_$(LP_VARIANT)
 LP_SIGNOFF = $(SIGNOFF) run $(LP_CONFIG) -D variant=$(LP_VARIANT) -j $(THREADS)
 LP_THREADS ?= $(LAYOUT_THREADS)
+# the router's timer setting inputs_one_by_one, as the variant's settings leave it, for the checks' sessions
+LP_INPUTS_ONE_BY_ONE = $(or $(lastword $(shell sed -n 's/^set inputs_one_by_one \([01]\) *$$/\1/p' $(LP_SETTINGS))),0)
 
 # release 1.0's stages, rules and own checks in the folders of the variant
 lp_make = $(MAKE) --no-print-directory LAYOUT_DIR=$(LP_LAYOUT_DIR) VIEWS_DIR=$(LP_VIEWS_DIR) \
@@ -25,7 +27,7 @@ lp_make = $(MAKE) --no-print-directory LAYOUT_DIR=$(LP_LAYOUT_DIR) VIEWS_DIR=$(L
   LAYOUT_SETTINGS_FILES="$(LP_SETTINGS_FILES)" VIEW_CHECK_PERIOD=1250 VIEW_CHECK_REFERENCE=$(ECO_VIEWS_DIR) \
   LAYOUT_THREADS=$(LP_THREADS) DESIGN=$(LP_DESIGN) CONFIG=$(LP_CONFIG) SIGNOFF_OUT=$(LP_SIGNOFF_OUT) \
   SIGNOFF_RUN="$(LP_SIGNOFF)" CHECK_SDC=$(FUNC_SDC) CHECKS_DIR=$(LP_DIR)/checks \
-  PE_TABLE_DOC=$(LP_LAYOUT_DIR)/reports/timing_pe.rst SIGNOFF_SELFTESTS=
+  PE_TABLE_DOC=$(LP_LAYOUT_DIR)/reports/timing_pe.rst SIGNOFF_SELFTESTS= CHECK_INPUTS_ONE_BY_ONE=$(LP_INPUTS_ONE_BY_ONE)
 
 lp-place: $(ECO_NETLIST)
 	@$(lp_make) place place-picture

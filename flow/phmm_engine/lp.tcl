@@ -44,3 +44,11 @@ set clock_leaf_buffer {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock_max_sink_slew 75
 set clock_leaf_slew_limit 70
 set clock_leaf_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# the router's timer times the inputs of a gate that carry one signal one by
+# one, as sign-off does (setup.tcl, doc/compact.rst, section "Timing model").
+# With the loader repair's synthesis and the default, the flow's setup slack
+# was 5.9 and 8.0 ps below sign-off's on two delete paths of PEs 6 and 7 (own
+# correlation check, working tree at 0b2bbc3); laid out with the setting, the
+# largest difference was 0.3 ps (runs/r15_signoff.rst, trial T5)
+set inputs_one_by_one 1

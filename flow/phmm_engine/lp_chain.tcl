@@ -7,3 +7,7 @@ source [file join [file dirname [info script]] lp_a3s.tcl]
 # region (run L5's spare-cell check), so a kit goes amid any PE that the grid
 # misses, as one already goes amid each unit outside the PEs
 set spare_fill_pes 1
+
+# from the loader repair on, release 1.4 times the inputs of a gate that carry
+# one signal one by one (lp.tcl)
+set inputs_one_by_one 1

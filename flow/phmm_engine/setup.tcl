@@ -187,7 +187,7 @@ set scan_enable_max_fanout 64
 # which sign-off's timer does not (tools/README.rst). 1 has every session of
 # the layout that reads libraries time them one by one, as sign-off does,
 # through the layout tool's hook that TIMER_HOOK names; 0 leaves the timer as
-# releases 1.0 to 1.4 were built with it
+# releases 1.0 to 1.3 are built with it (releases 1.4 to 1.6 set 1)
 set inputs_one_by_one 0
 
 # a grade of the block may change these settings in a file of its own
