@@ -53,7 +53,7 @@ diff -ruN a/rtl/models/fakeram_256x128.sv b/rtl/models/fakeram_256x128.sv
 diff -ruN a/rtl/phmm_engine.sv b/rtl/phmm_engine.sv
 --- a/rtl/phmm_engine.sv
 +++ b/rtl/phmm_engine.sv
-@@ -131,11 +131,11 @@
+@@ -139,11 +139,11 @@
    logic             lookups_idle;
    logic [6:0]       hap_read_address;
    logic [63:0]      hap_read_data;
@@ -70,7 +70,7 @@ diff -ruN a/rtl/phmm_engine.sv b/rtl/phmm_engine.sv
    logic             top_valid;
    logic             top_last;
    logic             top_final;
-@@ -162,6 +162,7 @@
+@@ -170,6 +170,7 @@
    ) u_strip_sequencer (
      .clk                    (clk),
      .reset                  (core_reset),
@@ -78,7 +78,7 @@ diff -ruN a/rtl/phmm_engine.sv b/rtl/phmm_engine.sv
      .pair_valid             (pair_valid),
      .pair_ready             (pair_ready),
      .pair_tag               (pair_tag),
-@@ -431,40 +432,24 @@
+@@ -439,40 +440,24 @@
    );
  
    // boundary banks
