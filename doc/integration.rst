@@ -10,11 +10,11 @@ Views
 -----
 
 ``make views`` builds the hand-off views from the routed database into ``build/views/``. None of them is
-committed, and every one is rebuilt from the repository. From commit 96fa85b on, the views carry the loader
-repair and keep release 1.0's outline and pins, but no run has signed them off yet, and every figure
-below is that of the run it names, before the repair. A top must not take views of the new layouts
-until a run signs them off. The views of release 1.0 come from run R4
-(commit d7a32c3), whose sign-off ended in SIGNOFF PASS. ``make view-check`` reads them back as the chip top
+committed, and every one is rebuilt from the repository. From the loader repair on, every release's
+views come from a new layout, signed off by run R15 (commit 717176c); section "Layouts after the loader
+repair" gives what changed for a top, and the figures of the later sections that name earlier runs are
+those of the layouts before the repair, which must not be mixed with the new views. ``make view-check``
+reads the views back as the chip top
 will (see "Views checked at a top" below).
 
 .. list-table::
@@ -50,6 +50,60 @@ clock-to-output arcs, so the top must set ``set_timing_derate -early 0.95 -late 
 Without it, paths out of the block read about 21 ps (SS) and 12 ps (FF) optimistic. On the AXI4-Lite
 ports the block's own timing takes reconvergence credit from its internal reference register, which the
 models cannot carry, so the models are pessimistic there by about 27 ps at SS and 16 ps at FF.
+
+Layouts after the loader repair
+-------------------------------
+
+Run R15 laid every release out again with the loader repair and signed releases 1.0, 1.1, 1.2, 1.4, 1.5
+and 1.6 off; release 1.3 stays OPEN on its ``tool:`` row (``runs/r15_signoff.rst``). Outline, pins, ports
+and pin order are those of each release before (release 1.0's pin table; release 1.5's on the compact
+outline), and the frozen checks of releases 1.1 to 1.6 compared them with their reference's new final
+DEF (release 1.3's failing only its M1 item, the ``tool:`` row). Every other view is new: netlist, GDS, SPEF, timing models and SDC. A top must take the
+timing, the clock arcs and the test patterns afresh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``clk`` insertion at SS (own check), skew in sign-off
+     - Clock-pin slew at TT
+     - Hold at FF, func and shift
+     - Scan chains
+   * - 1.0
+     - 273.4 to 337.3 ps, 58.8 ps
+     - 41.1 ps
+     - +3.6 and +3.6 ps
+     - 1,157 or 1,158 flops
+   * - 1.1
+     - 273.5 to 337.4 ps, 58.9 ps
+     - 41.1 ps
+     - +3.7 and +3.7 ps
+     - 1,162 or 1,163 flops
+   * - 1.2 and 1.3
+     - 263.4 to 327.0 ps, 57.2 ps
+     - 43.8 ps
+     - +8.9 and +8.9 ps
+     - 1,162 or 1,163 flops
+   * - 1.4
+     - 251.7 to 323.4 ps, 63.7 ps
+     - 57.1 ps
+     - +3.5 and +3.5 ps
+     - 1,162 or 1,163 flops
+   * - 1.5
+     - 236.6 to 302.1 ps, 61.2 ps
+     - 60.0 ps
+     - +0.3 and +0.3 ps
+     - 1,162 or 1,163 flops
+   * - 1.6
+     - 267.9 to 335.2 ps, 62.2 ps
+     - 53.4 ps
+     - +8.4 and +8.4 ps
+     - 1,183 or 1,184 flops
+
+The shift SDC has always left ``scan_en`` free at the hand-off; sign-off now times shift mode that way
+too, so the hold figures above cover every register behind a clock gate. Each chain's order is new and
+is written by the scan shift check beside each level's build (``build/checks/scan`` for release 1.0).
+The view check passed on every release in R15, each path through a port within 1.53 ps of the block at SS.
 
 Pins
 ----

@@ -17,39 +17,124 @@ recorded in ``runs/``.
    * - 1.0
      - ``phmm_engine``
      - the 800 MHz engine, 207.36 by 129.6 um
-     - PASS (R4, RL1)
+     - PASS (R15; before the repair R4, RL1)
    * - 1.1
      - ``phmm_engine_eco1``
      - UNDERFLOW_COUNT added by a functional ECO on release 1.0
-     - PASS (R6, RL2)
+     - PASS (R15; before the repair R6, RL2)
    * - 1.2
      - ``phmm_engine_g7500``
      - the 937.5 MHz grade on release 1.0's outline and pins
-     - PASS (R8, RL3)
+     - PASS (R15; before the repair R8, RL3)
    * - 1.3
      - ``phmm_engine_g7500_eco2``
      - a metal-only change of the grade's register file
-     - OPEN on one ``tool:`` row (R9), release run FAIL (RL4)
+     - OPEN on one ``tool:`` row (R9 to R15), release run FAIL (RL4)
    * - 1.4
      - ``phmm_engine_lp``
      - the 800 MHz engine laid out afresh for the logic's power
-     - PASS (R10, RL5)
+     - PASS (R15, RL13)
    * - 1.5
      - ``phmm_engine_compact``
      - release 1.4's engine on a compact outline of 193.536 by 120.96 um
-     - PASS (R12, RL9)
+     - PASS (R15, RL14)
    * - 1.6
      - ``phmm_engine_sram6``
      - release 1.5 with each boundary bank in one 256x256 SRAM, six SRAMs
-     - PASS (R13, RL12)
+     - PASS (R15, RL15)
+
+Loader repair
+-------------
 
 The loader repair (interface, sections "Core reset alone" and "Power-on") and the shift constraints that
-leave ``scan_en`` free apply to every release, so every release is laid out again from commit 96fa85b on.
-No run has signed those layouts off yet (``runs/r14_signoff.rst``), so the verdicts and figures below
-are those of the layouts before the repair, which do not carry it. Release 1.3's patch plan on the new
-release 1.2 layout takes both spares of kit 4 and re-drives pin A1 of the AOI21 in front of the write
-response's error term, with 10 nets rerouted; the plan of the earlier layout is
-``eco/eco2/spare_patch_r8.json``.
+leave ``scan_en`` free apply to every release, so every release was laid out again. Run R15, ``make
+signoff RUN_NAME=R15 SIGNOFF_FLAGS=--record THREADS=8`` in a clean clone of 717176c, signed them off
+(``runs/r15_signoff.rst``). Its figures replace those that the sections below give for the layouts before
+the repair; those sections stay as the record of those layouts, whose views must not be used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Sign-off in R15
+     - Setup at SS
+     - Hold at FF, func and shift
+     - Clock skew, sign-off
+     - Placed cells, cell area
+     - Own checks that failed
+   * - 1.0
+     - PASS, 29 checks
+     - +60.3 ps
+     - +3.6 and +3.6 ps
+     - 58.8 ps
+     - 53,426, 7,786.7 um2
+     - none
+   * - 1.1
+     - PASS, 30 checks
+     - +60.1 ps
+     - +3.7 and +3.7 ps
+     - 58.9 ps
+     - 53,671, 7,819.4 um2
+     - none
+   * - 1.2
+     - PASS, 29 checks
+     - +46.1 ps
+     - +8.9 and +8.9 ps
+     - 57.2 ps
+     - 56,113, 8,006.0 um2
+     - correlation, 5.4 ps against 5 ps
+   * - 1.3
+     - OPEN on its ``tool:`` row, 29 checks passed
+     - +46.1 ps
+     - +8.9 and +8.9 ps
+     - 57.2 ps
+     - 56,113, 8,006.0 um2
+     - correlation, 5.4 ps against 5 ps
+   * - 1.4
+     - PASS, 29 checks; RL13 PASS, 30
+     - +50.4 ps
+     - +3.5 and +3.5 ps
+     - 63.7 ps
+     - 51,509, 7,592.3 um2
+     - none
+   * - 1.5
+     - PASS, 29 checks; RL14 PASS, 30
+     - +36.3 ps
+     - +0.3 and +0.3 ps
+     - 61.2 ps
+     - 52,184, 7,651.5 um2
+     - none
+   * - 1.6
+     - PASS, 29 checks; RL15 PASS, 30
+     - +27.8 ps
+     - +8.4 and +8.4 ps
+     - 62.2 ps
+     - 50,658, 7,589.8 um2
+     - none
+
+What changed besides the RTL:
+
+- Every layout is new, from a new synthesis. Release 1.0 places its pins from its own pin table, so the
+  pins of every release are those of release 1.0 (or of release 1.5's table on the compact outline).
+- Shift mode is timed with ``scan_en`` free, so every register behind a clock gate has a shift hold check
+  (3,370 in release 1.0, 3,405 in releases 1.1 to 1.5, 4,125 in release 1.6); ``make shift-timing`` counts
+  them on every layout. Worst shift hold from ``scan_en``: +26.3 to +49.4 ps.
+- The timing models of every release are written with the inputs of a gate that carry one signal timed one
+  by one, as a top's timer times them (``doc/integration.rst``).
+- Release 1.4 is laid out with the router's timer timing such inputs one by one, as releases 1.5 and 1.6
+  are; on the new synthesis its flow was 8.0 ps below sign-off with the default (trial T5).
+- Release 1.3's patch plan re-drives pin A1 of the AOI21 in front of the write response's error term and
+  takes both spares of kit 4, 10 nets rerouted; its own before-and-after comparison moved no worst endpoint
+  and the changed registers' slack by at most 0.4 ps. The plan of the earlier layout is
+  ``eco/eco2/spare_patch_r8.json``.
+- The scan chains hold 1,157 or 1,158 flops in release 1.0, 1,162 or 1,163 in releases 1.1 to 1.5 and
+  1,183 or 1,184 in release 1.6, in a new order: test patterns must be generated again from each new
+  netlist.
+
+Open or thin: the correlation miss of releases 1.2 and 1.3 (the flow pessimistic; trial T6, which would
+have mended it, raised release 1.2's skew to 80.3 ps in the own clock check); release 1.3 OPEN; hold at
+FF +0.3 ps in release 1.5 and +3.5 to +3.7 ps in releases 1.0, 1.1 and 1.4; release 1.5's clock-pin slew
+at TT 60.0 ps, at its limit; no release run of releases 1.0 to 1.2 on the new layouts.
 
 Release 1.0
 -----------

@@ -85,9 +85,21 @@ T2    f4a806f   1.1 to 1.6, tree        timing              +27.8     0        +
 R14   972e66c   1.0 to 1.6, clean       stopped, step 3     +64.7     0        +0.2       0         0      7,824      54,108
 T3    5ddba14   1.0, tree, pin table    timing              +60.3     0        +3.6       0         -      -          -
 W1    5ddba14   1.0, tree, pin table    sign-off, 29 pass   +60.3     0        +3.6       0         0      7,787      53,426
+W2    ae382ef   1.0, tree, own checks   own checks, view    +60.3     0        +3.6       0         -      -          53,426
+V1    0b2bbc3   W2, models one by one   view check, pass    -         -        -          -         -      -          -
+W3    0b2bbc3   1.1 to 1.6, trial lay.  own checks          -         -        -          -         -      -          -
+T5    0b2bbc3   1.4, inputs one by one  timing, own checks  +50.4     0        +3.5       0         -      7,592      -
+T6    0b2bbc3   1.2, inputs one by one  timing, own checks  +51.5     0        +9.6       0         -      -          -
+R15   717176c   1.0 to 1.6, clean       6 PASS, 1.3 OPEN    +27.8     0        +0.3       0         0      7,590      50,658
+RL13  717176c   R15's build, 1.4        release, PASS       +50.4     0        +3.5       0         0      7,592      51,509
+RL14  717176c   R15's build, 1.5        release, PASS       +36.3     0        +0.3       0         0      7,652      52,184
+RL15  717176c   R15's build, 1.6        release, PASS       +27.8     0        +8.4       0         0      7,590      50,658
+R15b  981186b   R15's build, units      unit tests          -         -        -          -         -      -          -
 ====  ========  ======================  ==================  ========  =======  =========  ========  =====  =========  ======
 
-T1 to T3 and R14 are the loader repair's (``r14_signoff.rst``). T2's WNS and hold are the worst over
+W2 to R15b are the loader repair's sign-off (``r15_signoff.rst``): R15's WNS and hold are the worst over
+its six signed-off releases (release 1.6's setup, release 1.5's hold), and its area and cells release
+1.6's; W3, V1 and T6 give no area or cells. T1 to T3 and R14 are the loader repair's (``r14_signoff.rst``). T2's WNS and hold are the worst over
 releases 1.1, 1.2, 1.4, 1.5 and 1.6, and R14's row gives release 1.0's sign-off before the run was stopped.
 S1 and P1 ran on RTL that had not landed yet, so they name no commit; S1's row gives its N = 16 figures.
 From R1 on, WNS, TNS and hold are the sign-off command's, with extracted parasitics and the built clock
@@ -189,8 +201,9 @@ Records
 - The trial floorplans of release 1.6 (``y1_sram6_trials.rst``): Y1 to Y9, with the densities of the
   wrapper region.
 - Sign-off of release 1.6 (``r13_signoff.rst``): R13 and the release runs RL10 to RL12.
+- The loader repair's trials and stopped run (``r14_signoff.rst``): T1 to T3, R14 and W1.
+- Sign-off of every release with the loader repair (``r15_signoff.rst``): W2, V1, W3, T5, T6, R15, the
+  release runs RL13 to RL15 and R15b.
 
-``signoff.csv`` holds the main figures of releases 1.0 and 1.1 from R6, of the grade from R8, of
-release 1.3 from R9, of release 1.4 from R10, of release 1.5 from R12 and of release 1.6 from R13, written
-by the sign-off command's ``--record`` (those of release 1.0 equal R4's). Later runs are held to them
-within 2%.
+``signoff.csv`` holds the main figures of every configuration from R15, the layouts with the loader
+repair, written by the sign-off command's ``--record``. Later runs are held to them within 2%.
